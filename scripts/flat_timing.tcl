@@ -111,3 +111,15 @@ report_checks -path_delay max -group_path_count 10 -format end > $paths
 report_checks -path_delay min -group_path_count 10 -format end >> $paths
 report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $paths
 puts "flat timing: $unannotated of $instances drivers without parasitics, paths in $paths"
+
+# ---- Clock tree -------------------------------------------------------------
+
+# Insertion delay and skew over the registers of both levels, which the
+# sign-off figures of either level alone do not show
+source scripts/clock_tree.tcl
+set clock_report [file rootname $report].clock
+if {[clock_tree_report $clock_report $corner $mode] > 0} {
+    file delete $report $clock_report
+    exit 1
+}
+puts "flat timing: clock tree figures in $clock_report"

@@ -6,7 +6,7 @@ CHECKS_DIR    := build/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_LEVELS  := lcc_channel lcc_top
 
-.PHONY: check-views scan-flush check-targets check-verdict-path flat-timing
+.PHONY: check-views scan-flush check-targets check-verdict-path flat-timing clock-tree
 
 # ---- Layout views -----------------------------------------------------------
 
@@ -136,3 +136,34 @@ flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt)
 	    { rows++; print; if ($$3 < 0 || $$5 < 0) failed++ } \
 	    END { if (rows != 4) { print "FLAT TIMING ERROR: " rows " of 4 corner and mode rows"; exit 2 } \
 	          if (failed) { print "FLAT TIMING FAIL (" failed ")"; exit 1 } print "FLAT TIMING PASS" }'
+
+# ---- Clock tree -------------------------------------------------------------
+
+# The partition is measured alone, one session a corner and mode, and the
+# top across both levels in the flat timing sessions.
+CLOCK_DIR  := $(CHECKS_DIR)/clock
+CLOCK_RUNS := $(FLAT_RUNS)
+CLOCK_STA  ?= sta -no_splash -exit -threads $(THREADS)
+
+$(CLOCK_RUNS:%=$(CLOCK_DIR)/lcc_channel_%.txt): $(CLOCK_DIR)/lcc_channel_%.txt: $(PARTITION_NETLIST) $(PARTITION_SPEF) \
+        scripts/clock_level.tcl scripts/clock_tree.tcl constraints/lcc_channel.sdc constraints/lcc_clocks.sdc
+	@mkdir -p $(@D)
+	CLOCK_CORNER=$(call flat_corner,$*) CLOCK_MODE=$(call flat_mode,$*) CLOCK_DESIGN=lcc_channel \
+	CLOCK_NETLIST=$(PARTITION_NETLIST) CLOCK_SPEF=$(PARTITION_SPEF) CLOCK_SDC=constraints/lcc_channel.sdc \
+	CLOCK_REPORT=$@ timeout $(CHECK_TIMEOUT) $(CLOCK_STA) scripts/clock_level.tcl > $(CLOCK_DIR)/lcc_channel_$*.log 2>&1 \
+	    || (grep -v 'Warning' $(CLOCK_DIR)/lcc_channel_$*.log | tail -20; exit 1)
+
+# Every corner and mode of both levels must report. The constraints set no
+# limit on clock-path slew, so the figures are reported and not judged.
+clock-tree: $(CLOCK_RUNS:%=$(CLOCK_DIR)/lcc_channel_%.txt) $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt)
+	@mkdir -p $(CLOCK_DIR)
+	@( echo "# level corner mode clock group sinks min_ps mean_ps max_ps skew_ps max_sink_slew_ps"; \
+	   for run in $(CLOCK_RUNS); do grep -v '^#' $(CLOCK_DIR)/lcc_channel_$$run.txt | sed 's/^/lcc_channel /'; done; \
+	   for run in $(FLAT_RUNS); do grep -v '^#' $(FLAT_DIR)/$$run.clock | sed 's/^/lcc_top /'; done; \
+	   for run in $(CLOCK_RUNS); do grep '^# clock network' $(CLOCK_DIR)/lcc_channel_$$run.txt | sed "s/^# /# lcc_channel $$run /"; done; \
+	   for run in $(FLAT_RUNS); do grep '^# clock network' $(FLAT_DIR)/$$run.clock | sed "s/^# /# lcc_top $$run /"; done \
+	 ) > $(CLOCK_DIR)/summary.txt
+	@cat $(CLOCK_DIR)/summary.txt | column -t
+	@awk '!/^#/ { rows[$$1 " " $$2 " " $$3]++ } \
+	    END { n = 0; for (r in rows) n++; if (n != 8) { print "CLOCK TREE ERROR: " n " of 8 level, corner and mode sets"; exit 1 } \
+	          print "CLOCK TREE REPORTED" }' $(CLOCK_DIR)/summary.txt
