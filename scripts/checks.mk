@@ -4,7 +4,12 @@
 
 include scripts/own.mk
 
-.PHONY: ci
+.PHONY: ci signoff
 
 ci:
 	scripts/ci.sh
+
+# Both levels from their sources to GDS, the sign-off command on each and
+# every own check. It runs outside CI, for about two hours.
+signoff:
+	scripts/signoff.sh

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# signoff.sh  Full build of both levels, sign-off and own checks
+# ----------------------------------------------------------------------------
+#
+# Unlike the landing checks, nothing here is excused by signoff/pending: the
+# run passes only when both levels give SIGNOFF PASS and every own check
+# passes. Every step runs even when an earlier one fails.
+
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOG_DIR=build/signoff_make
+mkdir -p "$LOG_DIR"
+SUMMARY=$LOG_DIR/summary.txt
+: > "$SUMMARY"
+
+failed=0
+
+step() {
+    local key=$1
+    shift
+    local log=$LOG_DIR/$key.log
+    local start=$SECONDS
+    local result
+    if "$@" > "$log" 2>&1; then
+        result=pass
+    else
+        result=FAIL
+        failed=$((failed + 1))
+    fi
+    printf '%-20s %-4s %6ds\n' "$key" "$result" $((SECONDS - start)) | tee -a "$SUMMARY"
+    if [ "$result" = FAIL ]; then
+        tail -25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# A sign-off run passes only on SIGNOFF PASS.
+signoff_level() {
+    signoff run "signoff/$1.toml"
+    local status=$?
+    local verdict
+    verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+              "build/signoff/$1/report.json" 2>/dev/null || echo none)
+    echo "verdict: $verdict (exit $status)"
+    test "$verdict" = PASS
+}
+
+# ---- Build --------------------------------------------------------------------
+
+step build_partition  make DESIGN=lcc_channel THREADS="$THREADS" routed handoff gds
+step build_top        make DESIGN=lcc_top THREADS="$THREADS" routed gds
+
+# ---- Sign-off -----------------------------------------------------------------
+
+step signoff_partition signoff_level lcc_channel
+step signoff_top       signoff_level lcc_top
+
+# ---- Own checks ---------------------------------------------------------------
+
+step floorplan_part   make DESIGN=lcc_channel check_floorplan
+step targets_part     make DESIGN=lcc_channel check-targets
+step targets_top      make DESIGN=lcc_top check-targets
+step bumps_top        make DESIGN=lcc_top check_bumps
+step scan_part        make DESIGN=lcc_channel THREADS="$THREADS" scan-flush
+step scan_top         make DESIGN=lcc_top THREADS="$THREADS" scan-flush
+step verdict_path     make DESIGN=lcc_top check-verdict-path
+step equiv_part       make DESIGN=lcc_channel equiv
+step equiv_top        make DESIGN=lcc_top equiv
+step bench_4state     make DESIGN=lcc_top bench-4state
+step flat_timing      make THREADS="$THREADS" flat-timing
+step clock_tree       make THREADS="$THREADS" clock-tree
+
+echo "$failed failed" | tee -a "$SUMMARY"
+test "$failed" -eq 0
