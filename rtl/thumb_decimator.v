@@ -956,6 +956,7 @@ module thumb_decimator (
     reg          block_done;
     reg  [3:0]   block_number;
     reg  [127:0] sig_work;
+    integer      block;
 
     genvar column;
     generate
@@ -994,7 +995,11 @@ module thumb_decimator (
         if (rst) begin
             sig_work <= 128'd0;
         end else if (block_done) begin
-            sig_work[8*block_number +: 8] <= closed_scale[19:12];
+            for (block = 0; block < 16; block = block + 1) begin
+                if (block_number == block) begin
+                    sig_work[8*block +: 8] <= closed_scale[19:12];
+                end
+            end
         end
     end
 
