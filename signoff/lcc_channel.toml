@@ -91,3 +91,57 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and their chains stitched by location after placement, and the RTL holds scan_out low"
+
+# ---- Structure ----------------------------------------------------------------
+
+# Each camera beat carries Y0 Cb Y1 Cr, and only the luma bytes are read
+# (interface, section 2.3). The partition's clock gates open on scan_en, so
+# test_mode stays unread inside it, and the port is kept so that all six
+# partitions and the top share one scan interface.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode",
+          "cam_tdata[8]", "cam_tdata[9]", "cam_tdata[10]", "cam_tdata[11]", "cam_tdata[12]", "cam_tdata[13]", "cam_tdata[14]", "cam_tdata[15]", "cam_tdata[24]", "cam_tdata[25]", "cam_tdata[26]", "cam_tdata[27]", "cam_tdata[28]", "cam_tdata[29]", "cam_tdata[30]", "cam_tdata[31]"]
+reason = "chroma bytes of the camera stream and the partition's test_mode, which no logic reads"
+
+# ---- Clock-domain crossings ---------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.meta_n", "u_core_reset.sync_n"]
+reason = "asynchronous assertion and a two-stage synchronous release in reset_sync (interface, section 1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_ring_reset.meta_n", "u_ring_reset.sync_n"]
+reason = "asynchronous assertion and a two-stage synchronous release in reset_sync (interface, section 1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.config_request", "u_ring_node.config_ack",
+          "u_ring_node.status_request", "u_ring_node.status_ack"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.config_bundle"]
+to     = ["u_ring_node.config_core"]
+reason = "the ring side holds the bundle from its request toggle to the returned acknowledge, and the core side loads it only while the synchronised request differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.status_bundle"]
+to     = ["u_ring_node.status_ring"]
+reason = "the core side holds the bundle from its request toggle to the returned acknowledge, and the ring side loads it only while the synchronised request differs from its acknowledge"
+
+# ---- Power --------------------------------------------------------------------
+
+# The activity comes from the sustained search of the workload run on all six
+# channels, which starts at 8.4 us. The gate-level run ends at 60 us, since
+# the whole search on six partition netlists runs past the time-out.
+[power]
+workload = "test=workload +stop_ns=60000"
+from_ns  = 8400
+to_ns    = 60000

@@ -60,13 +60,49 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan, and after placement the top's segment of each chain is stitched by location between scan_in and the first partition"
 
+# ---- Clock-domain crossings ---------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.meta_n", "u_core_reset.sync_n"]
+reason = "asynchronous assertion and a two-stage synchronous release in reset_sync (interface, section 1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_ring_reset.meta_n", "u_ring_reset.sync_n"]
+reason = "asynchronous assertion and a two-stage synchronous release in reset_sync (interface, section 1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.config_request", "u_ring_node.config_ack",
+          "u_ring_node.status_request", "u_ring_node.status_ack"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.config_bundle"]
+to     = ["u_ring_node.config_core"]
+reason = "the ring side holds the bundle from its request toggle to the returned acknowledge, and the core side loads it only while the synchronised request differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.status_bundle"]
+to     = ["u_ring_node.status_ring"]
+reason = "the core side holds the bundle from its request toggle to the returned acknowledge, and the ring side loads it only while the synchronised request differs from its acknowledge"
+
 # ---- Power ------------------------------------------------------------------
 
 # Each rail is fed from SoC bumps on a 50 um grid, VDD at (25, 25) um and VSS
 # at (50, 50) um plus multiples of 50 um, each as five points on the M9 strap
 # under its 16 um pad. The grid stage writes these points from the outline,
-# and make check_bumps compares them with this table.
+# and make check_bumps compares them with this table. The activity window is
+# that of the partition, the first 52 us of the workload's search.
 [power]
+workload = "test=workload +stop_ns=60000"
+from_ns  = 8400
+to_ns    = 60000
 sources.VDD = [
     ["M9", 25.0, 17.0], ["M9", 25.0, 21.0], ["M9", 25.0, 25.0], ["M9", 25.0, 29.0], ["M9", 25.0, 33.0],
     ["M9", 75.0, 17.0], ["M9", 75.0, 21.0], ["M9", 75.0, 25.0], ["M9", 75.0, 29.0], ["M9", 75.0, 33.0],

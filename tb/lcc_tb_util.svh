@@ -51,6 +51,22 @@ initial begin
     $finish;
 end
 
+// ---- Power window -----------------------------------------------------------
+
+// The workload on a gate netlist of six partitions takes over an hour, so the
+// activity for power can be taken from its first part. With +stop_ns=N the
+// run ends at N ns with the checks made up to then, and prints the window.
+longint stop_ns = 0;
+
+initial begin
+    @(run_go);
+    if ($value$plusargs("stop_ns=%d", stop_ns) && stop_ns > 0) begin
+        repeat (stop_ns / 1000) #1000;
+        note($sformatf("run stopped at %0d ns for the power window, in step '%s'", stop_ns, step));
+        finish_run();
+    end
+end
+
 // ---- Waits ------------------------------------------------------------------
 
 task automatic core_wait(input int cycles);

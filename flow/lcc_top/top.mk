@@ -35,6 +35,7 @@ top_placed: detail $(BUILD)/placed.png
 # The grid stage writes the bump feed points from the outline. This fails
 # when those in the sign-off configuration no longer match them.
 check_bumps: $(BUILD)/grid.odb
-	sed -n '/^\[power\]/,$$p' signoff/lcc_top.toml | diff - $(BUILD)/bumps.toml
+	sed -n '/^sources\.VDD/,$$p' signoff/lcc_top.toml > $(BUILD)/bumps_config.toml
+	sed -n '/^sources\.VDD/,$$p' $(BUILD)/bumps.toml | diff $(BUILD)/bumps_config.toml -
 
 endif
