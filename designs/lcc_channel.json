@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=cases +cases=r1_scores,r7_black,single_delay,rgb_display",
       "+test=cases +cases=r2_static_flip,r3_overlap",
-      "+test=cases +cases=r4_swap_pan",
+      "+test=cases +cases=r4_swap_pan,busy_cameras",
       "+test=cases +cases=r9_framing,uniform_lines",
       "+test=cases +cases=wrong_view",
       "+test=cases +cases=r8_reset",

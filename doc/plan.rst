@@ -611,8 +611,9 @@ Run                  Content
 ``scores``           Cases ``r1_scores``, ``r7_black``, ``single_delay`` and
                      ``rgb_display``
 ``delays``           Cases ``r2_static_flip`` and ``r3_overlap``
-``swap``             Case ``r4_swap_pan``
-``framing``          Cases ``r9_framing`` and ``uniform_lines``, with two
+``swap``             Cases ``r4_swap_pan`` and ``busy_cameras`` (camera
+                     frames arriving during searches, uneven frame heights)
+``framing``          Cases ``r9_framing`` and ``uniform_lines``, with three
                      channels stopping to show the stale override
 ``monitor``          Case ``wrong_view``
 ``reset_search``     Case ``r8_reset``

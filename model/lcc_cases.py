@@ -276,8 +276,8 @@ def case_r9_framing(r):
     setup(r, size=(width, height), extent=(1, 0, 1, 1), channels=framing)
     size = dict(width=width, height=height)
 
-    def camera(k, **options):
-        r.cam({i: r.image(scenes[i].camera(k)) for i in framing}, **size, **options)
+    def camera(k, channels=framing, **options):
+        r.cam({i: r.image(scenes[i].camera(k)) for i in channels}, **size, **options)
 
     def display(k, dx=0, **options):
         r.disp({i: r.image(scenes[i].display(k, dx=dx)) for i in framing}, **size, **options)
@@ -340,10 +340,11 @@ def case_r9_framing(r):
 
     # The stopped channels are stale once both timers have surely run one
     # unit on every lane count, and channel 4 recovers with new frames. One
-    # line with tuser restarts the camera timers of 0 to 3 meanwhile.
-    camera(13, lines=1)
-    r.wait(r.stale_wait(stopped))
-    r.mark('streams of 4 and 5 stopped for one stale unit')
+    # line with tuser restarts the camera timers of 0 to 2 meanwhile, while
+    # channel 3 turns stale on its camera timer alone.
+    camera(13, channels=[0, 1, 2], lines=1)
+    r.wait(max(r.stale_wait(stopped), r.stale_wait([3], display=False)))
+    r.mark('streams of 4 and 5 stopped for one stale unit, camera of 3 stopped')
     r.check_out()
     r.check_reg(0, run.STALE)
 
@@ -445,6 +446,53 @@ def case_rgb_display(r):
     check_all(r)
 
 
+def case_busy_cameras(r):
+    r.keep_thumbs = True
+    scenes = [Scene(1401 + i) for i in range(CHANNELS)]
+    early = [0, 1, 2, 4]
+    late = [0, 2]
+    tall = [3, 5]
+    setup(r, extent=(1, 1, 1, 1), channels=[0, 2])
+    setup(r, extent=(6, 2, 4, 1), channels=[1])
+    setup(r, extent=(2, 1, 4, 1), channels=[4])
+    setup(r, size=(64, 64), extent=(1, 1, 1, 1), channels=[3])
+    setup(r, size=(64, 64), extent=(1, 4, 1, 1), channels=[5])
+    r.frame_size([2], 64, 71, camera=False)
+
+    # Channels 1 and 4 stop at five frames, so that their next slot lies
+    # outside a search of delays 0 to 4.
+    send_cameras(r, {i: moving(scenes[i], 5) for i in early})
+    send_cameras(r, {i: moving(scenes[i], 2, first=5) for i in late})
+
+    # At 64 lines the last line of frame 0 closes a two-line bin row, and
+    # frame 1 starts while that row is still being completed. Frame 1 has a
+    # short line at the end of row 10 that reaches bin 60.
+    size = dict(width=64, height=64)
+    r.cam({i: r.image(scenes[i].camera(0)) for i in tall}, **size, fault=run.FAULT_SHORT, fault_line=63, fault_count=4)
+    r.cam({i: r.image(scenes[i].camera(1)) for i in tall}, **size, fault=run.FAULT_SHORT, fault_line=21, fault_count=30)
+    r.mark('cameras filled, short lines on 3 and 5')
+
+    r.disp({3: r.image(scenes[3].display(1, dx=1)), 5: r.image(scenes[5].display(0, dy=4))}, **size)
+    r.disp({2: r.image(scenes[2].display(6, dx=1))}, width=64, height=71)
+    send_display(r, {0: scenes[0].display(6, dx=1), 1: scenes[1].display(4, dx=1), 4: scenes[4].display(4, dx=1)})
+
+    # Delay 4 of channel 1 is read first and takes long enough that the
+    # fourth frame sent meanwhile meets it unread.
+    send_cameras(r, {1: moving(scenes[1], 4, first=5), 4: moving(scenes[4], 1, first=5)})
+    r.mark('cameras during the searches of 1 and 4: three frames kept and one dropped on 1, one kept on 4')
+
+    # The result registers hold the first search of 4 while its second runs.
+    r.wait_done([4])
+    send_display(r, {4: scenes[4].display(5, dx=-1)})
+    r.wait(300)
+    r.mark('second search of 4 running')
+    for address in (run.STATUS, run.RESULT, run.SCORE, run.SCORE2):
+        r.check_reg(5, address)
+    r.wait_done()
+    check_all(r)
+    for i in (1, 4):
+        r.check_counters(i)
+
 CASES = {
     'r1_scores': case_r1_scores,
     'r2_static_flip': case_r2_static_flip,
@@ -458,6 +506,7 @@ CASES = {
     'wrong_view': case_wrong_view,
     'single_delay': case_single_delay,
     'rgb_display': case_rgb_display,
+    'busy_cameras': case_busy_cameras,
 }
 
 # ----------------------------------------------------------------------------

@@ -819,13 +819,14 @@ class Runner:
         self.emit(OP_WAIT, cycles)
         self.step((cycles, cycles, cycles))
 
-    def stale_wait(self, channels):
-        """Cycles to wait until the channels are surely stale."""
+    def stale_wait(self, channels, camera=True, display=True):
+        """Cycles to wait until the channels are surely stale on the chosen streams."""
         limit = self.top.regs[STALE_LIMIT] * STALE_UNIT + STALE_SETTLE
         cycles = 0
         for ch in (self.channels[i] for i in channels):
-            for sof in (ch.cam_sof, ch.disp_sof):
-                cycles = max(cycles, limit - self.now.minus(sof)[0])
+            for sof, used in ((ch.cam_sof, camera), (ch.disp_sof, display)):
+                if used:
+                    cycles = max(cycles, limit - self.now.minus(sof)[0])
         return cycles
 
     def wait_done(self, channels=range(CHANNELS)):
