@@ -33,12 +33,43 @@ if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 
+    # The first registers behind the data inputs get wider margins, because
+    # sign-off picks the reference register of the port budgets for each
+    # corner on its own, which moves their slack by several picoseconds.
+    set port_ends {}
+    foreach end [get_fanout -from [get_ports $port_data_inputs] -endpoints_only] {
+        dict set port_ends [get_full_name $end] 1
+    }
+
+    # Hold buffers placed before routing can outlast their need. A port end
+    # near the setup margin loses the hold buffer that drives its pin where
+    # hold keeps its margin without that buffer's delay.
+    set removed {}
+    foreach pin [all_registers -data_pins] {
+        if {![dict exists $port_ends [get_full_name $pin]]} continue
+        if {[get_property $pin slack_max] >= $eco_setup_margin + $port_slack_spread} continue
+        if {[get_property $pin slack_min] < $eco_hold_margin + $port_slack_spread + $hold_buffer_room} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set inst [get_cells -of_objects $driver]
+        if {![string match hold* [get_full_name $inst]]} continue
+        lappend removed [get_full_name $inst]
+    }
+    if {[llength $removed]} {
+        remove_buffers {*}$removed
+    }
+    puts "eco: [llength $removed] hold buffers removed from port ends near the setup margin"
+
     # Hold repair can leave a few ends. Each gets one buffer before its pin
     # where setup has room for the buffer's slow delay.
     set padded 0
     foreach pin [all_registers -data_pins] {
-        if {[get_property $pin slack_min] >= $eco_hold_margin} continue
-        if {[get_property $pin slack_max] < $eco_setup_margin + $hold_buffer_room} continue
+        set margin $eco_hold_margin
+        if {[dict exists $port_ends [get_full_name $pin]]} {
+            set margin [expr {$eco_hold_margin + $port_slack_spread}]
+        }
+        if {[get_property $pin slack_min] >= $margin} continue
+        if {[get_property $pin slack_max] < $hold_buffer_room} continue
         insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
             -buffer_name eco_hold -net_name eco_hold
         incr padded

@@ -114,6 +114,12 @@ set hold_margin       10.0
 set eco_setup_margin  8.0
 set eco_hold_margin   5.0
 
+# Sign-off reads the first registers behind these inputs up to about 10 ps
+# off the flow, in either direction, so the routed repair keeps them that
+# much further from both margins.
+set port_data_inputs  {cam_t* disp_t* thresh_q* ring_in_*}
+set port_slack_spread 10.0
+
 # An end that hold repair leaves gets this buffer before its pin, if its
 # setup slack covers the buffer's slow delay.
 set hold_buffer       BUFx2_ASAP7_75t_R
