@@ -45,6 +45,35 @@ signoff_run() {
     signoff run "$@"
 }
 
+# The mutant check takes about 20 minutes of mostly single-threaded
+# simulation, so it runs beside the flow and is judged at the end.
+background_pids=()
+background_keys=()
+
+step_background() {
+    local key=$1
+    shift
+    step "$key" "$@" > "$LOG_DIR/$key.step" 2>&1 &
+    background_pids+=($!)
+    background_keys+=("$key")
+}
+
+collect_background() {
+    local index
+    for index in "${!background_pids[@]}"; do
+        wait "${background_pids[$index]}"
+        local key=${background_keys[$index]}
+        cat "$LOG_DIR/$key.step"
+        if grep -q "^$key  *FAIL" "$LOG_DIR/$key.step"; then
+            failed=$((failed + 1))
+        elif grep -q "^$key  *open" "$LOG_DIR/$key.step"; then
+            open=$((open + 1))
+        else
+            passed=$((passed + 1))
+        fi
+    done
+}
+
 # ---- Configuration and lock -------------------------------------------------
 
 step lock               signoff lock
@@ -55,7 +84,8 @@ step validate_part      signoff validate signoff/lcc_channel.toml
 
 step model_test         make model-test
 step model_check        make model-check
-step bench_top          signoff_run signoff/lcc_top.toml --only lock,design,bench,coverage,mutants \
+step_background bench_top \
+                        signoff_run signoff/lcc_top.toml --only lock,design,bench,coverage,mutants \
                             --out build/ci/signoff_top_bench
 step bench_part         signoff_run signoff/lcc_channel.toml --only lock,design,bench \
                             --out build/ci/signoff_part_bench
@@ -80,7 +110,9 @@ step verdict_path       make DESIGN=lcc_top check-verdict-path
 step equiv_top          make DESIGN=lcc_top equiv
 
 # Flat timing across the levels takes four sessions of about ten minutes
-# each, so it runs by hand (make flat-timing) and not at every landing.
+# each, so it runs in make signoff and not at every landing.
+
+collect_background
 
 echo "$passed passed, $failed failed, $open open"
 test "$failed" -eq 0

@@ -36,9 +36,10 @@ step() {
     fi
 }
 
-# A sign-off run passes only on SIGNOFF PASS.
+# A sign-off run passes only on SIGNOFF PASS. Each run renews its level's row
+# of runs/signoff.csv, which is committed with the outcome.
 signoff_level() {
-    signoff run "signoff/$1.toml"
+    signoff run "signoff/$1.toml" --record
     local status=$?
     local verdict
     verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
@@ -69,8 +70,8 @@ step verdict_path     make DESIGN=lcc_top check-verdict-path
 step equiv_part       make DESIGN=lcc_channel equiv
 step equiv_top        make DESIGN=lcc_top equiv
 step bench_4state     make DESIGN=lcc_top bench-4state
-step flat_timing      make THREADS="$THREADS" flat-timing
-step clock_tree       make THREADS="$THREADS" clock-tree
+step flat_timing      make -j2 THREADS=4 flat-timing
+step clock_tree       make -j4 THREADS=2 clock-tree
 
 echo "$failed failed" | tee -a "$SUMMARY"
 test "$failed" -eq 0
