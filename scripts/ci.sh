@@ -93,6 +93,7 @@ step bench_part         signoff_run signoff/lcc_channel.toml --only lock,design,
 # ---- Partition flow ---------------------------------------------------------
 
 step flow_part          make DESIGN=lcc_channel THREADS="$THREADS" routed
+step slack_part         make DESIGN=lcc_channel check-slack
 step floorplan_part     make DESIGN=lcc_channel check_floorplan
 step targets_part       make DESIGN=lcc_channel check-targets
 step early_part         make DESIGN=lcc_channel early
@@ -103,6 +104,7 @@ step equiv_part         make DESIGN=lcc_channel equiv
 # ---- Top flow ---------------------------------------------------------------
 
 step flow_top           make DESIGN=lcc_top THREADS="$THREADS" routed
+step slack_top          make DESIGN=lcc_top check-slack
 step targets_top        make DESIGN=lcc_top check-targets
 step early_top          make DESIGN=lcc_top early
 step scan_top           make DESIGN=lcc_top THREADS="$THREADS" scan-flush

@@ -6,7 +6,7 @@ CHECKS_DIR    := build/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_LEVELS  := lcc_channel lcc_top
 
-.PHONY: check-views scan-flush check-targets check-verdict-path flat-timing clock-tree
+.PHONY: check-views scan-flush check-targets check-verdict-path flat-timing clock-tree check-slack
 
 # ---- Layout views -----------------------------------------------------------
 
@@ -61,6 +61,12 @@ check-targets:
 	@timeout $(CHECK_TIMEOUT) python3 scripts/check_floorplan.py --design $(DESIGN) --build build/flow/$(DESIGN) \
 	    --placed $(DESIGN_DEF) > $(CHECKS_DIR)/$(DESIGN)/targets.txt; \
 	    status=$$?; cat $(CHECKS_DIR)/$(DESIGN)/targets.txt; exit $$status
+
+# ---- Routed slack -------------------------------------------------------------
+
+# The flow's own reading of setup and hold at both corners after fill
+check-slack: build/flow/$(DESIGN)/final.odb
+	@python3 scripts/check_slack.py --log build/flow/$(DESIGN)/final.log
 
 # ---- Verdict path -----------------------------------------------------------
 

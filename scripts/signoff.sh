@@ -60,6 +60,8 @@ step signoff_top       signoff_level lcc_top
 
 # ---- Own checks ---------------------------------------------------------------
 
+step slack_part       make DESIGN=lcc_channel check-slack
+step slack_top        make DESIGN=lcc_top check-slack
 step floorplan_part   make DESIGN=lcc_channel check_floorplan
 step targets_part     make DESIGN=lcc_channel check-targets
 step targets_top      make DESIGN=lcc_top check-targets
