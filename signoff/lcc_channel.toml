@@ -5,6 +5,11 @@
 include = "signoff/lcc_channel.limits.toml"
 design  = "designs/lcc_channel.json"
 
+# The workload run on six partition netlists takes about 18 minutes of gate
+# simulation alone, close to the 20-minute limit, and timed out while other
+# runs shared the machine.
+patience = 2
+
 [files]
 synth = "build/flow/lcc_channel/synth/synth.v"
 def   = "build/flow/lcc_channel/final.def"
