@@ -46,7 +46,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=r1_scores,r7_black,single_delay,rgb_display",
+      "+test=cases +cases=r1_scores,r7_black,single_delay,rgb_display,faint_scores",
       "+test=cases +cases=r2_static_flip,r3_overlap",
       "+test=cases +cases=r4_swap_pan,busy_cameras",
       "+test=cases +cases=r9_framing,uniform_lines",

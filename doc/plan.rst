@@ -608,8 +608,8 @@ Run                  Content
 ==================== ===============================================================
 ``workload``         Case ``r5_workload``: full searches on six channels,
                      throughput figures, activity for power
-``scores``           Cases ``r1_scores``, ``r7_black``, ``single_delay`` and
-                     ``rgb_display``
+``scores``           Cases ``r1_scores``, ``r7_black``, ``single_delay``,
+                     ``rgb_display`` and ``faint_scores``
 ``delays``           Cases ``r2_static_flip`` and ``r3_overlap``
 ``swap``             Cases ``r4_swap_pan`` and ``busy_cameras`` (camera
                      frames arriving during searches, uneven frame heights)
@@ -623,7 +623,8 @@ Run                  Content
                      and odd write counts, with an access in the first cycle after
                      each reset
 ``reset_sweep``      Each reset, and both, asserted in each core cycle of a
-                     configuration transfer
+                     configuration transfer, and a ring reset held across a
+                     display completion with ``CTRL.enable`` at 0
 ``reset_random``     Resets at the minimum length from a random start state
 ==================== ===============================================================
 

@@ -118,6 +118,15 @@ def ramp(width=64, height=32, vertical=False):
              for x in range(width)] for y in range(height)]
 
 
+def speckle(seed, count, level=100, base=None, width=64, height=32):
+    """count pixels one step above or below level, on a flat image or on base."""
+    rng = Rng(seed, 13)
+    image = [list(row) for row in base] if base else blank(width, height, level)
+    for _ in range(count):
+        image[rng.below(height)][rng.below(width)] = level + rng.between(0, 1) * 2 - 1
+    return image
+
+
 # ----------------------------------------------------------------------------
 # Moving scenes
 # ----------------------------------------------------------------------------

@@ -532,6 +532,67 @@ task automatic run_reset_sweep();
             end
         end
     end
+
+    ring_reset_at_completion();
+endtask
+
+// ---- Ring reset across a display completion ---------------------------------
+
+// A ring reset returns CTRL.enable to 1 in the ring registers, but the core
+// copy takes the reset values only through the transfer that the ring side
+// starts in its first cycle out of reset. The toggle is first brought back
+// to its reset value by the forced transfer and an odd number of writes,
+// each alone, so that the reset itself moves nothing across. A display
+// thumbnail that completes while the reset is held then meets enable 0: it
+// starts no search and does not wait for one.
+localparam int COMPLETION_LEAD = 60;
+localparam int FRAME_BEATS     = 64 / 2 * 32;
+
+task automatic ring_reset_at_completion();
+    int          views [CHANNELS];
+    int          addresses [$];
+    logic [15:0] values [$];
+    logic [15:0] searches [2];
+    longint      first_beat;
+
+    begin_step("ring reset held across a display completion, enable 0");
+    pulse_reset(1'b0, 1'b1);
+    ring_wait(8);
+
+    // display geometry of 64 x 32, then enable 0, one write at a time
+    addresses = '{REG_DISP_WIDTH, REG_DISP_HEIGHT, REG_DISP_RECIP, REG_DISP_RECIP + 1, REG_DISP_RECIP + 2, REG_DISP_RECIP + 3,
+                  REG_CTRL};
+    values    = '{16'd64, 16'd32, reciprocal(1), reciprocal(2), reciprocal(2), reciprocal(4), 16'h0000};
+    foreach (addresses[k]) begin
+        ring_write_list('{1, 3}, '{addresses[k], addresses[k]}, '{values[k], values[k]});
+        ring_wait(20);
+    end
+    read_channels(6'h05, '{REG_SEARCHES});
+    searches = '{channel_registers[0][REG_SEARCHES], channel_registers[2][REG_SEARCHES]};
+
+    // The reset reaches the ring registers well before the last beat and is
+    // held far beyond the completion of the thumbnail.
+    views      = '{0, 0, 0, 0, 0, 0};
+    first_beat = stream_beats[DISPLAY][0];
+    fork
+        stream_frames(DISPLAY, 6'h05, views, 64, 32, 0, 0, FAULT_NONE, -1, 0);
+        begin
+            while (stream_beats[DISPLAY][0] < first_beat + FRAME_BEATS - COMPLETION_LEAD) @(negedge clk_core);
+            clear_of_clock_edges();
+            assert_reset(1'b0, 1'b1);
+            #200.0;
+            clear_of_clock_edges();
+            release_reset(1'b0, 1'b1);
+        end
+    join
+    ring_wait(20);
+    core_wait(300);
+
+    read_channels(6'h05, '{REG_SEARCHES, REG_STATUS});
+    for (int n = 0; n < 2; n++) begin
+        expect_register(2 * n, REG_SEARCHES, searches[n], 16'hFFFF, "no search after the completion");
+        expect_register(2 * n, REG_STATUS, 16'h0000, 16'h0801, "no search after the completion");
+    end
 endtask
 
 // ---- Random start states ----------------------------------------------------

@@ -20,7 +20,7 @@ BENCH_MODELS  := tb/lcc_tb_cells.v
 BENCH_RUNS := workload scores delays swap framing monitor reset_search ring reset_domains reset_sweep reset_random
 
 BENCH_ARGS_workload      := +test=workload
-BENCH_ARGS_scores        := +test=cases +cases=r1_scores,r7_black,single_delay,rgb_display
+BENCH_ARGS_scores        := +test=cases +cases=r1_scores,r7_black,single_delay,rgb_display,faint_scores
 BENCH_ARGS_delays        := +test=cases +cases=r2_static_flip,r3_overlap
 BENCH_ARGS_swap          := +test=cases +cases=r4_swap_pan,busy_cameras
 BENCH_ARGS_framing       := +test=cases +cases=r9_framing,uniform_lines
