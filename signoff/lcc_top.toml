@@ -55,10 +55,10 @@ output_ns = [0.0, 0.200]
 # ---- Scan -------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_channel*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan, and after placement the top's segment of each chain is stitched by location between scan_in and the first partition"
+reason = "scan flops are swapped in after the floorplan, and after placement the top's segment of each chain is stitched by location between scan_in and the first partition, whose scan inputs are rewired to it"
 
 # ---- Clock-domain crossings ---------------------------------------------------
 
