@@ -4,9 +4,10 @@
 
 # Sourced by a timing session that has linked and annotated a level. Each
 # clock sink is grouped as a top register, a partition register or an SRAM
-# clock pin, and its arrival is read with the derates taken off, so that the
-# figures are those of the tree itself. The slew is read at every pin of the
-# clock network (buffers, gates and clock pins).
+# clock pin, and its arrival is taken midway between early and late, where
+# the symmetric derates cancel, so that the figures are those of the tree
+# itself. The slew is read at every pin of the clock network (buffers, gates
+# and clock pins).
 
 proc clock_sink_group {pin} {
     set name [get_full_name $pin]
@@ -27,11 +28,15 @@ proc clock_tree_report {report corner mode} {
     set out [open $report w]
     puts $out "# corner mode clock group sinks min_ps mean_ps max_ps skew_ps max_sink_slew_ps"
 
-    # Slew at every pin of the clock network
-    set network [get_pins -hierarchical -filter "is_clock == 1" *]
+    # Slew at every pin of the clock network: the tree's buffers and the
+    # clock gates by name, and the register clock pins below. A search of
+    # every pin by property crashed the timer in the flat sessions.
+    puts "clock tree: slew at the clock network pins"
+    set network [get_pins -of_objects [get_cells -hierarchical {clkbuf_* clkload* *u_icg clockgate*}]]
     set worst_slew 0.0
     set worst_pin ""
     foreach pin $network {
+        if {[get_property $pin lib_pin_name] in {ENA SE}} continue
         set slew [get_property $pin slew_max]
         if {![string is double -strict $slew]} continue
         if {$slew > $worst_slew} {
@@ -44,10 +49,11 @@ proc clock_tree_report {report corner mode} {
         incr errors
     }
 
-    # Nominal arrivals, with the derates of the constraints taken off
-    unset_timing_derate
+    # Nominal arrivals, midway between early and late
+    puts "clock tree: arrivals at the register clock pins"
     set sinks {}
     set unclocked 0
+    set unreached 0
     foreach pin [all_registers -clock_pins] {
         if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         set clocks [get_property $pin clocks]
@@ -55,17 +61,24 @@ proc clock_tree_report {report corner mode} {
             incr unclocked
             continue
         }
-        set arrival [get_property $pin arrival_max_rise]
-        set slew    [get_property $pin slew_max]
-        if {![string is double -strict $arrival] || ![string is double -strict $slew]} {
-            puts "CLOCK TREE ERROR: no arrival at [get_full_name $pin]"
+        set late  [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        set slew  [get_property $pin slew_max]
+        if {![clock_tree_finite $late] || ![clock_tree_finite $early] || ![clock_tree_finite $slew]} {
+            if {[incr unreached] <= 5} {
+                puts "CLOCK TREE ERROR: no arrival at [get_full_name $pin] ($early, $late)"
+            }
             incr errors
             continue
         }
+        set arrival [expr {($early + $late) / 2.0}]
         set group [clock_sink_group $pin]
         foreach clock $clocks {
             dict lappend sinks [list [get_name $clock] $group] [list $arrival $slew]
         }
+    }
+    if {$unreached > 0} {
+        puts "CLOCK TREE ERROR: $unreached register clock pins without a finite arrival"
     }
     if {$unclocked > 0} {
         puts "CLOCK TREE ERROR: $unclocked register clock pins reached by no clock"
@@ -91,6 +104,10 @@ proc clock_tree_report {report corner mode} {
     puts $out "# clock network pins [llength $network], worst slew [format %.1f $worst_slew] ps at $worst_pin"
     close $out
     return $errors
+}
+
+proc clock_tree_finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e12}
 }
 
 proc clock_tree_row {corner mode clock group values} {
