@@ -74,6 +74,20 @@ from   = ["rst_ring_n"]
 to     = ["u_ring_reset.meta_n", "u_ring_reset.sync_n"]
 reason = "asynchronous assertion and a two-stage synchronous release in reset_sync (interface, section 1)"
 
+# Each partition takes both raw resets into its own reset_sync, which its
+# own sign-off checks as a reset crossing.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_channel*.rst_core_n"]
+reason = "raw core reset into each partition, synchronized there by its own reset_sync (interface, section 1)"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_ring_n"]
+to     = ["u_channel*.rst_ring_n"]
+reason = "raw ring reset into each partition, synchronized there by its own reset_sync (interface, section 1)"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_node.config_request", "u_ring_node.config_ack",
