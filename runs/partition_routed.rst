@@ -38,6 +38,8 @@ part-r-4     115713a     3.0 µm between the ring macro rows               route
 part-r-5     d09956b     core one row in from the die edges, longer pins, routes clean, sign-off passes
                          edge-detail abstract, estimates from the
                          extraction rules, routed repair to a margin
+part-r-6     abd6233     fixed part-selects in the decimator, port ends   routes clean, slack and every layout
+                         kept 10 ps from the repair margins               check pass in make signoff run ms-1
 ============ =========== ================================================ ===================================
 
 3. Port buffers

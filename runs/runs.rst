@@ -51,6 +51,9 @@ top-r-4  top RTL        routed      -45.2   n/a     +4.1    0         0         
 top-r-5  top RTL        routed      -0.2 s  -0.2 s  +6.1 s  0         0         n/a        n/a    ``top_routed.rst``
 top-r-6  RTL d09956b    routed      -7.5    n/a     -1.5    0         0         n/a        n/a    ``top_routed.rst``
 top-r-7  RTL d09956b    routed      -1.2 s  -1.5 s  -2.8 s  0         0         4,510      7.6%   ``top_routed.rst``
+top-r-7e RTL d09956b    routed      -0.3 s  -0.3 s  +0.2 s  0         0         n/a        n/a    ``top_routed.rst``
+part-r-6 RTL abd6233    routed      +15.1 s 0       +8.1 s  0         0         11,998     21.2%  ``partition_routed.rst``
+top-r-8  RTL abd6233    routed      -4.1 s  -13.2 s -0.9 s  0         0         n/a        11.2%  ``top_routed.rst``
 ======== ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
 
 The placeholder netlist had the partition's ports, its twenty macros and
@@ -70,7 +73,11 @@ the routed repair with the partition's routed hand-off views at the top.
 Run part-r-3 stopped with one short that later router calls removed, and
 runs top-r-1 to top-r-3 stopped in detailed routing, so they have no
 timing. Their DRC column counts the router's violations (top-r-1 the pins
-without access). The last routed runs of both levels, part-r-5 and top-r-7,
+without access). Runs part-r-5 and top-r-7
 come from one build of both levels from synthesis at 8 threads, which took
 5 min 46 s for the partition with its GDS and views and 6 min 49 s for the
-top with its GDS.
+top with its GDS. Run top-r-7e is the routed repair with the port-end
+margins rerun on the routed database of top-r-7, and part-r-6 and top-r-8
+the build of both levels that make signoff run ms-1 signed off
+(``signoff_runs.rst``), which took 19 min for both levels at 8 threads on a
+shared machine.

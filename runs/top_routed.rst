@@ -31,6 +31,8 @@ top-r-4     partition core one row in, top strap pieces removed routes clean, se
 top-r-5     wire estimates from the extraction rules            routes clean, sign-off -0.2 ps
 top-r-6     BUFx16f and BUFx24 on the top's clock trunk          setup -7.5 ps, hold -1.5 ps, undone
 top-r-7     routed repair to margins of 8 ps and 5 ps           routes clean, sign-off -1.2 ps, -2.8 ps
+top-r-7e    port ends kept 10 ps from both margins              sign-off -0.3 ps, +0.2 ps
+top-r-8     the same, on RTL abd6233 and a new partition build  routes clean, sign-off -4.1 ps, -0.9 ps
 =========== =================================================== ====================================
 
 3. Partition pins
@@ -134,7 +136,45 @@ The flow read these ends 3 to 5 ps better than sign-off, and their window
 best figure that of run top-r-5 (setup -0.2 ps, hold +6.1 ps) on the RTL
 before d09956b.
 
-8. Not checked
+8. Port ends in the routed repair
+=================================
+
+Sign-off picks the register whose clock arrival is nearest the mean as the
+reference of the port budgets, for each corner on its own, while the flow
+times both corners in one session and picks one register for both. Among
+several hundred registers within a picosecond of the mean, the pick moves
+the launch clock of every port path to another branch of the tree, and with
+it the derated common path. On top-r-7 sign-off read the port ends up to
+about 10 ps off the flow in either direction. The worst setup end
+(``disp_tdata[43]``) still had 62 ps of hold in the flow, from four hold
+buffers placed before routing, and the worst hold end (``cam_tdata[122]``)
+had 39 ps of setup.
+
+The routed repair now treats the first registers behind the data inputs
+apart. Where such an end is within 10 ps of the setup margin and keeps the
+hold margin plus 10 ps without it, the hold buffer that drives its pin is
+removed, and such an end is padded to the hold margin plus 10 ps wherever
+setup has room for the buffer. Rerun on the routed database of top-r-7
+(top-r-7e), this removed one buffer and padded 16 ends, and sign-off read
+-0.3 ps of setup on one end (``cam_tdata[133]``, whose window at the slow
+corner holds 7 ps of setup and 28 ps of hold, so that no buffer could go)
+and +0.2 ps of hold.
+
+The same flow on RTL abd6233, with the partition rebuilt and its views
+changed by a few picoseconds (top-r-8, make signoff run ms-1), came out of
+routing at -2.1 ps setup and -2.6 ps hold in the flow, padded 10 port ends
+and removed no buffer, and read +1.6 ps and +5.2 ps in the flow after the
+repair. Sign-off read -4.1 ps of setup on five camera port ends (TNS
+-13.2 ps; the worst ``cam_tdata[84]`` into
+``pipe[2].u_cam_pipe.slice[0].data[20]``) and -0.9 ps of hold on one
+(``cam_tdata[89]``), in both modes. The windows of these ends at the slow
+corner are narrower than the flow's margins plus the spread of the
+reference, so the miss stays in ``signoff/pending`` with the best figures of
+top-r-7e. A remedy that the runs point to is a lower clock latency at the
+ports, since each 100 ps of latency costs 10 ps of window to the derates,
+or budgets that the flow and sign-off reference alike.
+
+9. Not checked
 ==============
 
 Only the slack and electrical groups of sign-off were run. The partition is

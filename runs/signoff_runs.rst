@@ -1,0 +1,155 @@
+.. ----------------------------------------------------------------------------
+.. signoff_runs.rst  Whole sign-off runs of both levels
+.. ----------------------------------------------------------------------------
+
+===================================
+Whole sign-off runs of both levels
+===================================
+
+1. Runs
+=======
+
+Each run is ``signoff run signoff/NAME.toml`` with every check, in both
+modes (``func`` and ``shift``), on the routed database of the level. The
+runs are listed in the following table.
+
+========= ============= =========================== ========================== ===========
+Run       Level         Layout                      Verdict                    Time
+========= ============= =========================== ========================== ===========
+part-s-1  lcc_channel   part-r-5 (RTL d09956b)      FAIL, 23 passed, 6 failed  65 min
+ms-1      lcc_channel   part-r-6 (RTL abd6233)      FAIL, 26 passed, 2 failed  84 min
+ms-1      lcc_top       top-r-8 (RTL abd6233)       stopped at landing         > 95 min
+========= ============= =========================== ========================== ===========
+
+Runs named ms are those of ``make signoff``, which rebuilt both levels from
+their sources (both stage chains were already up to date from the same
+commits), ran the whole sign-off command on each level with ``--record``,
+and then every own check. Run ms-1 shared the machine with a landing run and
+with flat timing for its first hour, which matters for the time-outs below.
+
+2. First whole run of the partition
+===================================
+
+Run part-s-1 passed every layout and timing check: placement, grid, macros,
+routing, DRC (no violation in the 80 windows that the deck drew, with 43,738
+markers in eleven rules that stock blocks also break), LVS (metal and vias
+traced to the cell pins, as the kit has no LVS deck), parasitics, slack and
+corners, electrical, clocks and the SDC checks. The bench, coverage (100% of
+lines, 99.7% of branches), gate simulation of every run on both netlists,
+equivalence and the RTL comparison passed as well. It failed as follows.
+
+::
+
+    FAIL  structure    fail unread_input: 17 unread inputs not listed under [[allow]]
+    FAIL  crossings    fail unlisted/func: 542 crossings with no [[crossing]] entry
+    ERROR mutants      run test=cases,cases=r1_scores,... does not pass on the RTL as Yosys reads it
+    ERROR power        the workload test=workload fails on the final netlist: no verdict after 40 minutes
+    ERROR ir           (the same)
+    ERROR record       runs/signoff.csv has no row for lcc_channel
+
+The unread inputs are the sixteen chroma bits of the camera stream and the
+partition's ``test_mode``, which no logic reads. The crossings are the two
+reset synchronizers and the ring node's configuration and status
+handshakes. Both are now listed in the configuration, and a run of the
+structure and crossings checks alone passed on the next build.
+
+The mutant check's first run on the RTL as Yosys writes it failed on the
+swap alarm. The cause was one line of the decimator: Yosys writes the
+signature store's variable part-select as a 128-bit select of an 8-bit value
+at a negative offset, which is legal Verilog, and Verilator cuts its index to
+3 bits, so every signature kept only its first block. The RTL now writes the
+sixteen blocks through fixed part-selects (commit abd6233), and the bench's
+first run on the Yosys netlist passes.
+
+The workload on the final netlist runs six partition netlists for 300 us of
+simulated time, which took 18 minutes in gate simulation and more than the
+power check's 40 minutes with its activity counters. Power now reads the
+first 52 us of the search (8.4 to 60 us), where all six channels search,
+and the bench ends that run at 60 us with the checks made up to then.
+
+3. make signoff, run ms-1
+=========================
+
+3.1 Partition
+-------------
+
+The partition passed every layout, timing, power and logic check but two.
+Slack is +15.1 ps setup at SS and +8.1 ps hold at FF in ``func`` (shift:
++490.4 ps and +8.1 ps), DRC and the router show no violation, LVS passes
+(metal and vias traced to the cell pins), and the static IR drop is 0.69%
+(4.8 mV) against the partition's 1% share, at 127.8 mW over the first
+52 us of the workload's search (109.0 mW of it in the SRAM views). Coverage
+is 100% of lines and 99.9% of branches. It failed as follows.
+
+::
+
+    FAIL  gatesim   fail final/test=workload: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+    FAIL  mutants   fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 2 set aside)
+
+The workload on six partition netlists takes about 18 minutes of gate
+simulation alone (part-s-1 passed it), and timed out here under the load of
+the landing run. The partition's configuration now doubles every time-out
+(``patience = 2``). The partition's own mutant draw (from its modules only,
+tested through the top's bench) left six survivors in score_unit, the
+decimators and the ring node; the bench gained checks for them after the run
+(section 4).
+
+3.2 Top
+-------
+
+The top's run was stopped at landing after 95 minutes, with the routing,
+parasitics, IR drop, electrical, clock and SDC checks still running on a
+machine that also ran flat timing and two runs of single checks. Its slack
+figures were read from the timing reports already written. The checks that
+had ended are given in the following table.
+
+============ ========= ==============================================================
+Check        Result    Figure or failure
+============ ========= ==============================================================
+lock         PASS
+size         PASS      16,172 synthesized cells against the 60,000 ceiling
+structure    PASS
+design       PASS
+bench        PASS      all eleven runs
+coverage     PASS
+gatesim      PASS      22 of 22
+mutants      PASS      both draws above their bars
+lvs          PASS      metal and vias traced to the cell and partition pins
+grid         PASS
+placement    PASS
+power        PASS
+macros       PASS
+equiv        FAIL      9 partition scan inputs differ from the synthesized netlist
+rtl          FAIL      the same 9 inputs, and 54 registers left undecided by them
+crossings    FAIL      the raw resets into the six partitions were not listed
+drc          FAIL      132 M4.S.2 and 402 M4.W.3 markers, in 640 of 3,200 windows
+slack        (report)  setup -4.1 ps at SS on 5 camera port ends, hold -0.9 ps at
+                       FF on 1 (``cam_tdata[89]``), in func and shift
+============ ========= ==============================================================
+
+The two M4 rules are ones that stock blocks do not break, and the router
+reported no violation, so the markers come from shapes written outside the
+router (pins, the abstract's edge shapes or the grid); they have not been
+analysed yet and stand in ``signoff/pending``.
+
+4. Fixes after run ms-1, and their runs
+=======================================
+
+Each miss of run ms-1 that a change of configuration or bench mended was
+checked by a run of the failing checks alone on the same layouts, as listed
+in the following table.
+
+============================ ====================================== ==================================
+Miss in ms-1                 Change                                 Run of the checks alone
+============================ ====================================== ==================================
+partition gatesim time-out   ``patience = 2`` (commit 73170d0)      gatesim: PASS, 22 of 22
+partition mutants, 24 of 30  cases ``faint_scores`` and a ring      lock, design, bench, coverage,
+                             reset at a display completion          mutants: PASS
+                             (commit 299a3a6)
+top equiv and rtl            partition scan inputs held at 0 in     equiv, rtl: PASS, 6 of 6 each
+                             ``[[inserted]]`` (commit f7e155d)
+============================ ====================================== ==================================
+
+The whole command was not run again on either level after these changes,
+so run ms-1 stays the record of the whole run, and the design is not signed
+off.
