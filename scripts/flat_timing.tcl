@@ -118,8 +118,11 @@ puts "flat timing: $unannotated of $instances drivers without parasitics, paths 
 # sign-off figures of either level alone do not show
 source scripts/clock_tree.tcl
 set clock_report [file rootname $report].clock
+# A failure here fails make clock-tree, which needs this file, and leaves the
+# timing figures above standing.
 if {[clock_tree_report $clock_report $corner $mode] > 0} {
-    file delete $report $clock_report
-    exit 1
+    file delete $clock_report
+    puts "flat timing: no clock tree figures"
+    exit 0
 }
 puts "flat timing: clock tree figures in $clock_report"
