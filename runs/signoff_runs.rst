@@ -18,7 +18,7 @@ Run       Level         Layout                      Verdict                    T
 ========= ============= =========================== ========================== ===========
 part-s-1  lcc_channel   part-r-5 (RTL d09956b)      FAIL, 23 passed, 6 failed  65 min
 ms-1      lcc_channel   part-r-6 (RTL abd6233)      FAIL, 26 passed, 2 failed  84 min
-ms-1      lcc_top       top-r-8 (RTL abd6233)       stopped at landing         > 95 min
+ms-1      lcc_top       top-r-8 (RTL abd6233)       stopped at landing         > 110 min
 ========= ============= =========================== ========================== ===========
 
 Runs named ms are those of ``make signoff``, which rebuilt both levels from
@@ -97,10 +97,10 @@ decimators and the ring node; the bench gained checks for them after the run
 3.2 Top
 -------
 
-The top's run was stopped at landing after 95 minutes, with the routing,
-parasitics, IR drop, electrical, clock and SDC checks still running on a
-machine that also ran flat timing and two runs of single checks. Its slack
-figures were read from the timing reports already written. The checks that
+The top's run was stopped at landing after 110 minutes, with the routing,
+IR drop, clock, exception and SDC checks still running on a machine that
+also ran flat timing and several runs of single checks. The IR drop of VDD
+had been computed, that of VSS had not. The checks that
 had ended are given in the following table.
 
 ============ ========= ==============================================================
@@ -123,8 +123,11 @@ equiv        FAIL      9 partition scan inputs differ from the synthesized netli
 rtl          FAIL      the same 9 inputs, and 54 registers left undecided by them
 crossings    FAIL      the raw resets into the six partitions were not listed
 drc          FAIL      132 M4.S.2 and 402 M4.W.3 markers, in 640 of 3,200 windows
-slack        (report)  setup -4.1 ps at SS on 5 camera port ends, hold -0.9 ps at
-                       FF on 1 (``cam_tdata[89]``), in func and shift
+parasitics   PASS
+electrical   PASS
+corners      PASS
+slack        OPEN      39 of 42 items: setup -4.1 ps at SS on 5 camera port ends,
+                       hold -0.9 ps at FF on 1 (``cam_tdata[89]``), in func and shift
 ============ ========= ==============================================================
 
 The two M4 rules are ones that stock blocks do not break, and the router
