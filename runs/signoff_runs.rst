@@ -126,7 +126,7 @@ drc          FAIL      132 M4.S.2 and 402 M4.W.3 markers, in 640 of 3,200 window
 parasitics   PASS
 electrical   PASS
 corners      PASS
-slack        OPEN      39 of 42 items: setup -4.1 ps at SS on 5 camera port ends,
+slack        OPEN      39 of 42 items: setup -4.1 ps at SS on 7 camera port ends,
                        hold -0.9 ps at FF on 1 (``cam_tdata[89]``), in func and shift
 ============ ========= ==============================================================
 

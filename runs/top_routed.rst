@@ -164,8 +164,8 @@ The same flow on RTL abd6233, with the partition rebuilt and its views
 changed by a few picoseconds (top-r-8, make signoff run ms-1), came out of
 routing at -2.1 ps setup and -2.6 ps hold in the flow, padded 10 port ends
 and removed no buffer, and read +1.6 ps and +5.2 ps in the flow after the
-repair. Sign-off read -4.1 ps of setup on five camera port ends (TNS
--13.2 ps; the worst ``cam_tdata[84]`` into
+repair. Sign-off read -4.1 ps of setup on seven camera port ends (TNS
+-15.1 ps; the worst ``cam_tdata[84]`` into
 ``pipe[2].u_cam_pipe.slice[0].data[20]``) and -0.9 ps of hold on one
 (``cam_tdata[89]``), in both modes. The windows of these ends at the slow
 corner are narrower than the flow's margins plus the spread of the
