@@ -25,6 +25,27 @@ at the top's own registers, as when the top is timed alone.
 2. Results
 ==========
 
+On the layouts of make signoff run ms-1 (part-r-6 and top-r-8) flat timing
+met hold at both corners and missed setup at the slow corner on two reset
+paths, as given in the following table (ps).
+
+====== ====== ========== ========== ========= =========
+Corner Mode   Setup WNS  Setup TNS  Hold WNS  Hold TNS
+====== ====== ========== ========== ========= =========
+slow   func   −8.8       −29.5      +26.5     0
+slow   shift  −8.8       −29.5      +31.8     0
+fast   func   +139.7     0          +4.5      0
+fast   shift  +342.7     0          +8.5      0
+====== ====== ========== ========== ========= =========
+
+The failing ends are the reset synchronizers of ``u_channel0`` and
+``u_channel5``, on the paths from ``rst_core_n`` that the constraints bound
+to 709 ps. The top times these paths only to the partition pin, which its
+repair reached after 683 ps through 14 buffers, and the partition adds
+65 ps inside. The remedy is a budget for the partition reset pins at the
+top. The worst ``clk_core`` end is a camera port register at +0.5 ps.
+
+The readings of the earlier routed runs (part-r-5 and top-r-7) follow.
 With both levels routed, setup passed at both corners and hold missed by
 under 1 ps at the fast corner. The readings are given in the following
 table (ps).
