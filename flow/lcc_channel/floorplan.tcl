@@ -42,7 +42,8 @@ set ring_macros [macros_like $sram_master $ring_macro_pattern]
 if {[llength $ring_macros] != 2 * $ring_columns} {
     error "floorplan: [llength $ring_macros] ring macros, [expr {2 * $ring_columns}] expected"
 }
-set upper_y [snap_down [expr {$die_height - $sram_height}] $macro_grid_y]
+# The upper row ends inside the core, whose top stands one row below the die's.
+set upper_y [snap_down [expr {$row_height + $core_height - $sram_height}] $macro_grid_y]
 set lower_y [expr {$upper_y - [snap_up [expr {$sram_height + $row_gap}] $macro_grid_y]}]
 foreach name $ring_macros index [lsort -integer [lsearch -all $ring_macros *]] {
     set column [expr {$index % $ring_columns}]
