@@ -77,3 +77,10 @@ set_input_delay  {*}$ring_budget -max 3000 [concat $ring_inputs $ring_scan_in]
 set_input_delay  {*}$ring_budget -min 0    [concat $ring_inputs $ring_scan_in]
 set_output_delay {*}$ring_budget -max 3000 [concat $ring_outputs $ring_scan_out]
 set_output_delay {*}$ring_budget -min 0    [concat $ring_outputs $ring_scan_out]
+
+# ---- Reset budget -----------------------------------------------------------
+
+# The reset bound of one core period counts from the top's reset port to the
+# reset synchronizers inside the partition. The partition takes 100 ps of it
+# from its reset pins, and the top the other 609 ps up to those pins.
+set_max_delay -ignore_clock_latency 100 -from [get_ports {rst_core_n rst_ring_n}]

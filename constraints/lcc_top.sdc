@@ -89,3 +89,24 @@ set_input_delay  {*}$ring_budget -max 2000 [concat $ring_inputs $ring_scan_in]
 set_input_delay  {*}$ring_budget -min 0    [concat $ring_inputs $ring_scan_in]
 set_output_delay {*}$ring_budget -max 2000 [concat $ring_outputs $ring_scan_out]
 set_output_delay {*}$ring_budget -min 0    [concat $ring_outputs $ring_scan_out]
+
+# ---- Partition reset pins ---------------------------------------------------
+
+# The reset bound of one core period counts from the reset ports to the
+# reset synchronizers inside the partitions, which take 100 ps of it from
+# their reset pins (the partition's constraints). The top takes the other
+# 609 ps up to those pins. A partition's timing view checks its reset pins
+# against the partition's own clock pin, and that check subtracts the
+# clock's latency inside the partition, which a bound that ignores clock
+# latency must not count. The check is set aside at each partition block,
+# so that the top's share ends at the pin. Timed flat, the partitions are
+# no blocks, and the bound from the port reaches the synchronizers.
+foreach partition [get_cells -quiet u_channel*] {
+    if {[get_property $partition is_hierarchical]} continue
+    set_disable_timing -from clk_core -to rst_core_n $partition
+    set_disable_timing -from clk_ring -to rst_ring_n $partition
+    set_max_delay -ignore_clock_latency 609 -from [get_ports rst_core_n] \
+        -to [get_pins [get_full_name $partition]/rst_core_n]
+    set_max_delay -ignore_clock_latency 609 -from [get_ports rst_ring_n] \
+        -to [get_pins [get_full_name $partition]/rst_ring_n]
+}
