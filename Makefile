@@ -62,9 +62,9 @@ $(eval $(call stage_hash,place,repair))
 $(eval $(call stage_hash,repair,detail))
 $(eval $(call stage_hash,detail,cts,flow/sram_clock.tcl))
 $(eval $(call stage_hash,cts,groute))
-$(eval $(call stage_hash,groute,route))
-$(eval $(call stage_hash,route,eco))
-$(eval $(call stage_hash,eco,final))
+$(eval $(call stage_hash,groute,route,flow/extract.tcl))
+$(eval $(call stage_hash,route,eco,flow/extract.tcl))
+$(eval $(call stage_hash,eco,final,flow/extract.tcl))
 
 # ---- Synthesis --------------------------------------------------------------
 

@@ -5,19 +5,97 @@
 set corners {slow fast}
 source flow/load.tcl
 load_stage route
+
+# ---- Extracted timing -------------------------------------------------------
+
+# The routing stage extracted its database in a session of its own, so the
+# wires here keep the router's patches. The parasitics are read before the
+# constraints, as at sign-off, because the constraints pick the reference
+# register of the port budgets from the clock arrivals at the time they are
+# read; picked on estimated wires, it moved the port ends by up to 10 ps.
+read_spef $build/route.spef
 set ::clock_tree_built 1
 read_constraints
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layer_min-$top_layer -clock $clock_layer_min-$top_layer
-
-# ---- Extracted timing -------------------------------------------------------
-
-# The routing stage extracted its database in a session of its own, so the
-# wires here keep the router's patches.
-read_spef $build/route.spef
 puts "eco: slack on extracted wires before repair"
 report_corner_slack
+
+# ---- Port end balance -------------------------------------------------------
+
+# A port end has a narrow window between setup at the slow corner and hold
+# at the fast one, about 17 ps at the least, because the port budgets count
+# from the late arrival of the reference register and the capture register's
+# early one. A buffer moves an end by 30 to 60 ps of setup, far more than the
+# window, so the buffers on the single-load chain before each end that is
+# nearer either margin than port_balance_goal are swapped among sizes and
+# thresholds, one at a time, keeping the swap that leaves the end furthest
+# from both margins. Only buffers whose net has one load change, so each swap
+# moves no other end.
+proc end_margin {pin} {
+    set setup [get_property $pin slack_max]
+    set hold  [get_property $pin slack_min]
+    if {$setup in {"" INF -INF} || $hold in {"" INF -INF}} { return "" }
+    expr {min($setup - $::eco_setup_margin, $hold - $::eco_hold_margin)}
+}
+
+proc single_load_chain {pin} {
+    set chain {}
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} break
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} break
+        if {[llength [get_ports -quiet -of_objects $net]] > 0} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set inst [get_cells -of_objects $driver]
+        if {![string match BUFx* [get_property $inst ref_name]]} break
+        lappend chain $inst
+        set pin [get_pins -of_objects $inst -filter "direction == input"]
+    }
+    return $chain
+}
+
+proc balance_port_ends {ends} {
+    set swaps 0
+    set worst_before ""
+    set worst_after ""
+    foreach name $ends {
+        set pin [get_pins $name]
+        set margin [end_margin $pin]
+        if {$margin eq ""} continue
+        if {$worst_before eq "" || $margin < $worst_before} { set worst_before $margin }
+        if {$margin < $::port_balance_goal} {
+            foreach inst [single_load_chain $pin] {
+                set original [get_property $inst ref_name]
+                set best_cell $original
+                set best $margin
+                foreach cell $::port_balance_cells {
+                    if {$cell eq $original} continue
+                    replace_cell $inst $cell
+                    set trial [end_margin $pin]
+                    if {$trial ne "" && $trial > $best + 0.2} {
+                        set best $trial
+                        set best_cell $cell
+                    }
+                }
+                replace_cell $inst $best_cell
+                if {$best_cell ne $original} {
+                    incr swaps
+                    set margin $best
+                    puts [format "eco: %s %s to %s, end %s %.1f ps from its nearer margin" \
+                        [get_full_name $inst] $original $best_cell $name $margin]
+                }
+                if {$margin >= $::port_balance_goal} break
+            }
+        }
+        if {$worst_after eq "" || $margin < $worst_after} { set worst_after $margin }
+    }
+    if {$worst_before eq ""} { set worst_before 0; set worst_after 0 }
+    puts [format "eco: %d buffers swapped on port ends; nearest margin %.1f ps before, %.1f ps after" \
+        $swaps $worst_before $worst_after]
+}
 
 # ---- Repair -----------------------------------------------------------------
 
@@ -35,7 +113,7 @@ if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin} {
 
     # The first registers behind the data inputs get wider margins, because
     # sign-off picks the reference register of the port budgets for each
-    # corner on its own, which moves their slack by several picoseconds.
+    # corner on its own, which can move their slack by a picosecond or so.
     set port_ends {}
     foreach end [get_fanout -from [get_ports $port_data_inputs] -endpoints_only] {
         dict set port_ends [get_full_name $end] 1
@@ -75,6 +153,7 @@ if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin} {
         incr padded
     }
     puts "eco: $padded ends padded by a buffer each"
+    balance_port_ends [dict keys $port_ends]
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $route_layer_min \
@@ -88,9 +167,8 @@ save_stage
 
 # ---- Reports ----------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco.spef
-read_spef $build/eco.spef
+source flow/extract.tcl
+extract_routed $build/eco.spef
 puts "eco: slack on extracted wires after repair"
 report_corner_slack
 report_design_area

@@ -38,9 +38,8 @@ write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
 write_sdc     $build/final.sdc
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/final.spef
-read_spef  $build/final.spef
+source flow/extract.tcl
+extract_routed $build/final.spef
 
 # ---- Reports ----------------------------------------------------------------
 

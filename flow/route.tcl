@@ -33,9 +33,8 @@ if {$drc_count > 0} { error "route: $drc_count violations are left" }
 
 # ---- Extracted timing -------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/route.spef
-read_spef $build/route.spef
+source flow/extract.tcl
+extract_routed $build/route.spef
 puts "route: slack on extracted wires"
 report_corner_slack
 report_clock_skew

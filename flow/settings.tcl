@@ -114,11 +114,21 @@ set hold_margin       10.0
 set eco_setup_margin  8.0
 set eco_hold_margin   5.0
 
-# Sign-off reads the first registers behind these inputs up to about 10 ps
-# off the flow, in either direction, so the routed repair keeps them that
-# much further from both margins.
+# The first registers behind these inputs have narrow windows between setup
+# and hold. Once the routed repair read the parasitics before the
+# constraints, as sign-off does, it read them within about 1 ps of sign-off
+# (10 ps before), and it keeps them that much further from both margins.
 set port_data_inputs  {cam_t* disp_t* thresh_q* ring_in_*}
-set port_slack_spread 10.0
+set port_slack_spread 3.0
+
+# Port ends nearer either routed margin than this are balanced by swapping
+# the buffers before them among these cells.
+set port_balance_goal  6.0
+set port_balance_cells {
+    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+}
 
 # An end that hold repair leaves gets this buffer before its pin, if its
 # setup slack covers the buffer's slow delay.
