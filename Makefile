@@ -22,7 +22,7 @@ export FLOW_HOOKS
 FLOW_STAGES := floorplan grid scan place repair detail cts groute route eco final
 VIEW_CORNERS := slow typical fast
 
-.PHONY: all synth $(FLOW_STAGES) placed routed picture gds handoff abstract check_floorplan \
+.PHONY: all synth $(FLOW_STAGES) placed routed picture gds handoff abstract check_floorplan port-windows \
         early clean_flow FORCE
 .DELETE_ON_ERROR:
 
@@ -122,6 +122,15 @@ picture: $(BUILD)/placed.png
 
 check_floorplan: $(BUILD)/detail.odb
 	python3 scripts/check_floorplan.py --design $(DESIGN) --build $(BUILD)
+
+# Slack of the port ends of the routed level at each corner, one session a
+# corner as sign-off times them, with the hold buffers before each end.
+PORT_CORNERS := slow fast
+$(BUILD)/ports_%.txt: $(BUILD)/final.odb flow/port_windows.tcl
+	STAGE=ports CORNER=$* BUILD_DIR=$(BUILD) PORT_STAGE=final PORT_SPEF=$(BUILD)/final.spef PORT_TABLE=$@ \
+	    $(PNR_COMMAND) -log $(BUILD)/ports_$*.log flow/port_windows.tcl > /dev/null || (tail -20 $(BUILD)/ports_$*.log; exit 1)
+
+port-windows: $(foreach corner,$(PORT_CORNERS),$(BUILD)/ports_$(corner).txt)
 
 # ---- GDS --------------------------------------------------------------------
 

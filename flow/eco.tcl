@@ -62,7 +62,9 @@ proc balance_port_ends {ends} {
     set worst_before ""
     set worst_after ""
     foreach name $ends {
-        set pin [get_pins $name]
+        # Output ports end paths too, and have no buffer of their own here.
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
         set margin [end_margin $pin]
         if {$margin eq ""} continue
         if {$worst_before eq "" || $margin < $worst_before} { set worst_before $margin }
@@ -95,6 +97,70 @@ proc balance_port_ends {ends} {
     if {$worst_before eq ""} { set worst_before 0; set worst_after 0 }
     puts [format "eco: %d buffers swapped on port ends; nearest margin %.1f ps before, %.1f ps after" \
         $swaps $worst_before $worst_after]
+}
+
+# ---- Launch registers -------------------------------------------------------
+
+# Paths from the top's registers into a partition pin lose about 25 ps to the
+# derates on the clock branches that part early, and repair can leave a few
+# of them short with every buffer already at its fastest. Their launching
+# scan flops have the same pins in every size and threshold, so each one
+# behind an end still short of the setup margin takes the variant that
+# leaves every end that it drives, and its own data pin, furthest from both
+# margins.
+proc ends_margin {pins} {
+    set worst ""
+    foreach pin $pins {
+        if {[catch {get_property $pin slack_max} setup] || [catch {get_property $pin slack_min} hold]} continue
+        foreach {slack margin} [list $setup $::eco_setup_margin $hold $::eco_hold_margin] {
+            if {$slack in {"" INF -INF}} continue
+            set value [expr {$slack - $margin}]
+            if {$worst eq "" || $value < $worst} { set worst $value }
+        }
+    }
+    return $worst
+}
+
+proc speed_launch_registers {} {
+    set swaps 0
+    set tried {}
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $::eco_setup_margin]
+    foreach end $ends {
+        set start [get_property $end startpoint]
+        if {[catch {get_cells -of_objects $start} inst] || $inst eq ""} continue
+        set name [get_full_name $inst]
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set original [get_property $inst ref_name]
+        if {[lsearch -exact $::launch_register_cells $original] < 0} continue
+        set watched [get_pins -of_objects $inst -filter "direction == input"]
+        foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+            set fanout [get_fanout -from $output -endpoints_only]
+            if {[llength $fanout] > $::launch_register_fanout} { set watched {}; break }
+            lappend watched {*}$fanout
+        }
+        if {![llength $watched]} continue
+        set best [ends_margin $watched]
+        if {$best eq ""} continue
+        set best_cell $original
+        foreach cell $::launch_register_cells {
+            if {$cell eq $original} continue
+            replace_cell $inst $cell
+            set trial [ends_margin $watched]
+            if {$trial ne "" && $trial > $best + 0.2} {
+                set best $trial
+                set best_cell $cell
+            }
+        }
+        replace_cell $inst $best_cell
+        if {$best_cell ne $original} {
+            incr swaps
+            puts [format "eco: %s %s to %s, its ends %.1f ps from their nearer margin" \
+                $name $original $best_cell $best]
+        }
+    }
+    puts "eco: $swaps launching registers swapped"
 }
 
 # ---- Repair -----------------------------------------------------------------
@@ -154,6 +220,7 @@ if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin} {
     }
     puts "eco: $padded ends padded by a buffer each"
     balance_port_ends [dict keys $port_ends]
+    speed_launch_registers
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $route_layer_min \

@@ -128,7 +128,17 @@ set port_balance_cells {
     BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
     BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
     BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+    BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
 }
+
+# Scan flops that launch an end still short of the setup margin after repair
+# are swapped among these, where they drive at most this many ends.
+set launch_register_cells {
+    SDFHx1_ASAP7_75t_R SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R
+    SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L
+    SDFHx1_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL SDFHx4_ASAP7_75t_SL
+}
+set launch_register_fanout 64
 
 # An end that hold repair leaves gets this buffer before its pin, if its
 # setup slack covers the buffer's slow delay.
