@@ -63,7 +63,7 @@ $(eval $(call stage_hash,repair,detail))
 $(eval $(call stage_hash,detail,cts,flow/sram_clock.tcl))
 $(eval $(call stage_hash,cts,groute))
 $(eval $(call stage_hash,groute,route,flow/extract.tcl))
-$(eval $(call stage_hash,route,eco,flow/extract.tcl))
+$(eval $(call stage_hash,route,eco,flow/extract.tcl flow/rcx.tcl flow/port_windows.tcl))
 $(eval $(call stage_hash,eco,final,flow/extract.tcl))
 
 # ---- Synthesis --------------------------------------------------------------
@@ -93,7 +93,8 @@ $(BUILD)/detail.odb:    $(BUILD)/repair.odb
 $(BUILD)/cts.odb:       $(BUILD)/detail.odb
 $(BUILD)/groute.odb:    $(BUILD)/cts.odb
 $(BUILD)/route.odb:     $(BUILD)/groute.odb
-$(BUILD)/eco.odb:       $(BUILD)/route.odb
+$(BUILD)/eco.odb:       $(BUILD)/route.odb $(if $(filter rcx,$(ROUTED_EXTRACTION)),$(BUILD)/route.rcx.spef \
+                        $(BUILD)/route_ports_slow.txt $(BUILD)/route_ports_fast.txt)
 $(BUILD)/final.odb:     $(BUILD)/eco.odb
 
 $(FLOW_STAGES): %: $(BUILD)/%.odb
@@ -123,14 +124,38 @@ picture: $(BUILD)/placed.png
 check_floorplan: $(BUILD)/detail.odb
 	python3 scripts/check_floorplan.py --design $(DESIGN) --build $(BUILD)
 
+# A level whose make include sets ROUTED_EXTRACTION = rcx has its routed
+# stages extracted again as sign-off extracts them (flow/rcx.tcl), and the
+# routed repair and port readings take those parasitics.
+ROUTED_EXTRACTION ?= own
+export ROUTED_EXTRACTION
+ROUTED_SPEF = $(BUILD)/$1$(if $(filter rcx,$(ROUTED_EXTRACTION)),.rcx).spef
+
+$(BUILD)/%.rcx.spef: $(BUILD)/%.odb flow/rcx.tcl
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) RCX_STAGE=$* RCX_SPEF=$@ \
+	    $(VIEW_COMMAND) -log $(BUILD)/$*.rcx.log flow/rcx.tcl > /dev/null || (tail -20 $(BUILD)/$*.rcx.log; exit 1)
+
 # Slack of the port ends of the routed level at each corner, one session a
 # corner as sign-off times them, with the hold buffers before each end.
 PORT_CORNERS := slow fast
-$(BUILD)/ports_%.txt: $(BUILD)/final.odb flow/port_windows.tcl
-	STAGE=ports CORNER=$* BUILD_DIR=$(BUILD) PORT_STAGE=final PORT_SPEF=$(BUILD)/final.spef PORT_TABLE=$@ \
+$(BUILD)/ports_%.txt: $(BUILD)/final.odb $(call ROUTED_SPEF,final) flow/port_windows.tcl
+	STAGE=ports CORNER=$* BUILD_DIR=$(BUILD) PORT_STAGE=final PORT_SPEF=$(call ROUTED_SPEF,final) PORT_TABLE=$@ \
 	    $(PNR_COMMAND) -log $(BUILD)/ports_$*.log flow/port_windows.tcl > /dev/null || (tail -20 $(BUILD)/ports_$*.log; exit 1)
 
 port-windows: $(foreach corner,$(PORT_CORNERS),$(BUILD)/ports_$(corner).txt)
+
+# Routed slack of every path group at each corner, one session a corner as
+# sign-off reads it, for make check-slack.
+$(BUILD)/slack_%.txt: $(BUILD)/final.odb $(call ROUTED_SPEF,final) flow/slack_report.tcl $(SDC_FILE) constraints/lcc_clocks.sdc
+	STAGE=slack CORNER=$* BUILD_DIR=$(BUILD) SLACK_SPEF=$(call ROUTED_SPEF,final) SLACK_REPORT=$@.new \
+	    $(PNR_COMMAND) -log $(BUILD)/slack_$*.log flow/slack_report.tcl > /dev/null || (tail -20 $(BUILD)/slack_$*.log; exit 1)
+	mv $@.new $@
+
+# The same of the routed stage, which the routed repair takes as the
+# reference of its own port readings.
+$(BUILD)/route_ports_%.txt: $(BUILD)/route.odb $(call ROUTED_SPEF,route) flow/port_windows.tcl
+	STAGE=ports CORNER=$* BUILD_DIR=$(BUILD) PORT_STAGE=route PORT_SPEF=$(call ROUTED_SPEF,route) PORT_TABLE=$@ \
+	    $(PNR_COMMAND) -log $(BUILD)/route_ports_$*.log flow/port_windows.tcl > /dev/null || (tail -20 $(BUILD)/route_ports_$*.log; exit 1)
 
 # ---- GDS --------------------------------------------------------------------
 

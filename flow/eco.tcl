@@ -13,7 +13,13 @@ load_stage route
 # constraints, as at sign-off, because the constraints pick the reference
 # register of the port budgets from the clock arrivals at the time they are
 # read; picked on estimated wires, it moved the port ends by up to 10 ps.
-read_spef $build/route.spef
+# A level with ROUTED_EXTRACTION = rcx reads the extraction that sign-off
+# makes of the routed stage instead (flow/rcx.tcl).
+if {[info exists ::env(ROUTED_EXTRACTION)] && $::env(ROUTED_EXTRACTION) eq "rcx"} {
+    read_spef $build/route.rcx.spef
+} else {
+    read_spef $build/route.spef
+}
 set ::clock_tree_built 1
 read_constraints
 
@@ -21,6 +27,42 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layer_min-$top_layer -clock $clock_layer_min-$top_layer
 puts "eco: slack on extracted wires before repair"
 report_corner_slack
+
+# ---- Port readings ----------------------------------------------------------
+
+# This session holds both corners, so the constraints pick one reference
+# register for both, off the one that sign-off picks at each corner alone by
+# several picoseconds, the same for every port end of a corner. Where make
+# has read the routed stage's port ends one corner a session (route_ports
+# tables, from port_windows.tcl), the median difference from this session's
+# reading corrects every port end reading here.
+set port_offset [dict create max 0.0 min 0.0]
+foreach {side corner} {max slow min fast} {
+    set table $build/route_ports_$corner.txt
+    if {![file exists $table]} continue
+    set differences {}
+    set file [open $table]
+    foreach line [split [read $file] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} continue
+        set reading [get_property $pin slack_$side]
+        if {$reading in {"" INF -INF}} continue
+        lappend differences [expr {[lindex $line 1] - $reading}]
+    }
+    close $file
+    if {![llength $differences]} { error "eco: no port end of $table found" }
+    set differences [lsort -real $differences]
+    dict set port_offset $side [lindex $differences [expr {[llength $differences] / 2}]]
+    puts [format "eco: port ends at the %s corner read %+.1f ps by one session a corner (median of %d, from %+.1f to %+.1f)" \
+        $corner [dict get $port_offset $side] [llength $differences] [lindex $differences 0] [lindex $differences end]]
+}
+
+proc port_slack {pin side} {
+    set slack [get_property $pin slack_$side]
+    if {$slack in {"" INF -INF}} { return "" }
+    expr {$slack + [dict get $::port_offset $side]}
+}
 
 # ---- Port end balance -------------------------------------------------------
 
@@ -34,25 +76,28 @@ report_corner_slack
 # from both margins. Only buffers whose net has one load change, so each swap
 # moves no other end.
 proc end_margin {pin} {
-    set setup [get_property $pin slack_max]
-    set hold  [get_property $pin slack_min]
-    if {$setup in {"" INF -INF} || $hold in {"" INF -INF}} { return "" }
+    set setup [port_slack $pin max]
+    set hold  [port_slack $pin min]
+    if {$setup eq "" || $hold eq ""} { return "" }
     expr {min($setup - $::eco_setup_margin, $hold - $::eco_hold_margin)}
 }
 
+# Buffers on the end's worst setup path, nearest the end first, whose output
+# net has one load and no port.
 proc single_load_chain {pin} {
     set chain {}
-    while {1} {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} break
-        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} break
-        if {[llength [get_ports -quiet -of_objects $net]] > 0} break
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} break
-        set inst [get_cells -of_objects $driver]
-        if {![string match BUFx* [get_property $inst ref_name]]} break
+    set path_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path_end eq ""} { return {} }
+    foreach point [lreverse [get_property $path_end points]] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "output"} continue
+        set inst [get_cells -quiet -of_objects $point_pin]
+        if {$inst eq "" || ![string match BUFx* [get_property $inst ref_name]]} continue
+        set net [get_nets -quiet -of_objects $point_pin]
+        if {$net eq ""} continue
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} continue
+        if {[llength [get_ports -quiet -of_objects $net]] > 0} continue
         lappend chain $inst
-        set pin [get_pins -of_objects $inst -filter "direction == input"]
     }
     return $chain
 }
@@ -191,8 +236,8 @@ if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin} {
     set removed {}
     foreach pin [all_registers -data_pins] {
         if {![dict exists $port_ends [get_full_name $pin]]} continue
-        if {[get_property $pin slack_max] >= $eco_setup_margin + $port_slack_spread} continue
-        if {[get_property $pin slack_min] < $eco_hold_margin + $port_slack_spread + $hold_buffer_room} continue
+        if {[port_slack $pin max] >= $eco_setup_margin + $port_slack_spread} continue
+        if {[port_slack $pin min] < $eco_hold_margin + $port_slack_spread + $hold_buffer_room} continue
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {[llength $driver] != 1} continue
         set inst [get_cells -of_objects $driver]
@@ -209,11 +254,16 @@ if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin} {
     set padded 0
     foreach pin [all_registers -data_pins] {
         set margin $eco_hold_margin
+        set setup [get_property $pin slack_max]
+        set hold  [get_property $pin slack_min]
         if {[dict exists $port_ends [get_full_name $pin]]} {
             set margin [expr {$eco_hold_margin + $port_slack_spread}]
+            set setup [port_slack $pin max]
+            set hold  [port_slack $pin min]
         }
-        if {[get_property $pin slack_min] >= $margin} continue
-        if {[get_property $pin slack_max] < $hold_buffer_room} continue
+        if {$setup eq "" || $hold eq ""} continue
+        if {$hold >= $margin} continue
+        if {$setup < $hold_buffer_room} continue
         insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
             -buffer_name eco_hold -net_name eco_hold
         incr padded
