@@ -64,9 +64,11 @@ check-targets:
 
 # ---- Routed slack -------------------------------------------------------------
 
-# The flow's own reading of setup and hold at both corners after fill
-check-slack: build/flow/$(DESIGN)/final.odb
-	@python3 scripts/check_slack.py --log build/flow/$(DESIGN)/final.log
+# Setup and hold of the routed level, one corner a session with the level's
+# routed parasitics read before the constraints, as sign-off reads them
+check-slack: build/flow/$(DESIGN)/slack_slow.txt build/flow/$(DESIGN)/slack_fast.txt
+	@python3 scripts/check_slack.py --log build/flow/$(DESIGN)/slack_slow.txt --corners slow
+	@python3 scripts/check_slack.py --log build/flow/$(DESIGN)/slack_fast.txt --corners fast
 
 # ---- Verdict path -----------------------------------------------------------
 
