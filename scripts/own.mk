@@ -11,12 +11,13 @@ CHECK_LEVELS  := lcc_channel lcc_top
 # ---- Layout views -----------------------------------------------------------
 
 # The checks read the final netlist and parasitics of a level once the flow
-# has written them. Until then the placed layout gives a netlist and an
+# has written them, the extraction that sign-off makes where the level has
+# one (flow/rcx.tcl). Until then the placed layout gives a netlist and an
 # estimate of the parasitics.
 check_def     = $(firstword $(wildcard build/flow/$1/final.def) build/flow/$1/detail.def)
 check_final   = $(and $(wildcard build/flow/$1/final.v),$(wildcard build/flow/$1/final.spef))
 check_netlist = $(if $(call check_final,$1),build/flow/$1/final.v,$(CHECKS_DIR)/$1/views/netlist.v)
-check_spef    = $(if $(call check_final,$1),build/flow/$1/final.spef,$(CHECKS_DIR)/$1/views/parasitics.spef)
+check_spef    = $(if $(call check_final,$1),$(firstword $(wildcard build/flow/$1/final.rcx.spef) build/flow/$1/final.spef),$(CHECKS_DIR)/$1/views/parasitics.spef)
 
 # The views are picked once as make starts, so that a run beside the flow
 # never mixes a placed and a routed view of one level.
