@@ -7,6 +7,7 @@ import argparse
 import random
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -365,9 +366,11 @@ def main():
         sources.append(str(copy))
     sources += [str(model) for model in macro_models]
 
-    # Build and run
-    for stale in ("observed.txt", "obj/Vscan_flush_tb"):
+    # Build and run. The build folder starts empty: objects of an earlier
+    # netlist were once linked with new ones and left a symbol undefined.
+    for stale in ("observed.txt",):
         (work / stale).unlink(missing_ok=True)
+    shutil.rmtree(work / "obj", ignore_errors=True)
     run([args.verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          *(["--hierarchical"] if apart else []), *shlex.split(args.verilator_options),
          "--top-module", "scan_flush_tb", "-j", str(args.threads), "--Mdir", str(work / "obj"), *sources],
