@@ -98,15 +98,21 @@ set_output_delay {*}$ring_budget -min 0    [concat $ring_outputs $ring_scan_out]
 # 609 ps up to those pins. A partition's timing view checks its reset pins
 # against the partition's own clock pin, and that check subtracts the
 # clock's latency inside the partition, which a bound that ignores clock
-# latency must not count. The check is set aside at each partition block,
-# so that the top's share ends at the pin. Timed flat, the partitions are
-# no blocks, and the bound from the port reaches the synchronizers.
-foreach partition [get_cells -quiet u_channel*] {
-    if {[get_property $partition is_hierarchical]} continue
-    set_disable_timing -from clk_core -to rst_core_n $partition
-    set_disable_timing -from clk_ring -to rst_ring_n $partition
-    set_max_delay -ignore_clock_latency 609 -from [get_ports rst_core_n] \
-        -to [get_pins [get_full_name $partition]/rst_core_n]
-    set_max_delay -ignore_clock_latency 609 -from [get_ports rst_ring_n] \
-        -to [get_pins [get_full_name $partition]/rst_ring_n]
+# latency must not count, so the view cannot hold the top to its share.
+# The flow's mode sets that check aside at each partition block and bounds
+# the pins by 609 ps, so that repair meets the share. Sign-off's modes keep
+# the view's check, which no set_max_delay to an inner pin replaces there,
+# and the whole path is judged by flat timing of both levels, where the
+# partitions are no blocks and the bound from the port reaches the
+# synchronizers.
+if {$sdc_mode eq "flow"} {
+    foreach partition [get_cells -quiet u_channel*] {
+        if {[get_property $partition is_hierarchical]} continue
+        set_disable_timing -from clk_core -to rst_core_n $partition
+        set_disable_timing -from clk_ring -to rst_ring_n $partition
+        set_max_delay -ignore_clock_latency 609 -from [get_ports rst_core_n] \
+            -to [get_pins [get_full_name $partition]/rst_core_n]
+        set_max_delay -ignore_clock_latency 609 -from [get_ports rst_ring_n] \
+            -to [get_pins [get_full_name $partition]/rst_ring_n]
+    }
 }
