@@ -5,6 +5,10 @@
 include = "signoff/lcc_top.limits.toml"
 design  = "design.json"
 
+# The top's gate simulation and mutant runs hold six partition netlists, and
+# a run may share the machine with a landing run.
+patience = 2
+
 [files]
 synth = "build/flow/lcc_top/synth/synth.v"
 def   = "build/flow/lcc_top/final.def"
