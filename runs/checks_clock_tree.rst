@@ -38,33 +38,39 @@ level and corner set is missing.
 2. Results
 ==========
 
-Both levels reported at both corners, from the layouts of make signoff run
-ms-1 (part-r-6 and top-r-8). The figures of ``clk_core`` and ``clk_ring``
-are given in the following table (ps, func). At the top, "partition" is
-``u_channel0``; the other five lie within 16 ps of it.
+Both levels reported at both corners, from the layouts of run ms-2
+(part-r-7 and top-r-9, ``runs/signoff_runs.rst``), with the top's
+parasitics from OpenROAD's extraction. The figures of ``clk_core`` and
+``clk_ring`` are given in the following table (ps, func). At the top,
+"partition" is ``u_channel0``; the other five lie within 10 ps of it.
 
 =========== ======== ============= ======= ========= ========= ========= ======= ===========
 Level       Corner   Group         Sinks   Least     Mean      Largest   Skew    Sink slew
 =========== ======== ============= ======= ========= ========= ========= ======= ===========
-partition   slow     core flops    14,286  284.3     304.6     329.4     45.1    47.4
-partition   slow     SRAMs         20      256.1     275.1     291.0     34.9    124.9
-partition   slow     ring flops    862     177.2     179.8     182.4     5.1     19.9
-partition   fast     core flops    14,286  163.4     180.0     198.5     35.1    25.3
-partition   fast     SRAMs         20      156.5     174.5     188.6     32.1    110.7
-top         slow     own flops     6,082   583.0     599.4     609.8     26.8    48.8
-top         slow     partition     14,286  547.5     567.8     592.6     45.1    47.4
-top         slow     all flops     91,798  533.0     563.4     609.8     76.8    48.8
-top         slow     ring, all     5,564   453.1     458.5     472.4     19.3    38.4
-top         fast     own flops     6,082   348.5     362.2     377.1     28.6    29.1
-top         fast     all flops     91,798  311.0     339.1     377.1     66.1    29.1
+partition   slow     core flops    14,286  340.9     353.9     387.4     46.6    50.6
+partition   slow     SRAMs         20      312.3     331.0     365.3     53.0    127.4
+partition   slow     ring flops    862     190.1     193.5     197.4     7.4     40.2
+partition   fast     core flops    14,286  193.4     206.1     228.0     34.6    26.8
+partition   fast     SRAMs         20      184.8     206.4     232.7     47.9    112.9
+top         slow     own flops     6,082   621.7     639.4     649.5     27.8    46.8
+top         slow     partition     14,286  581.5     594.6     628.1     46.6    50.6
+top         slow     all flops     91,798  572.8     592.9     649.5     76.7    50.6
+top         slow     ring, all     5,564   401.8     410.2     422.1     20.3    40.2
+top         fast     own flops     6,082   379.9     393.1     408.8     28.9    29.4
+top         fast     all flops     91,798  337.8     361.1     408.8     71.0    29.4
 =========== ======== ============= ======= ========= ========= ========= ======= ===========
 
-The SRAM clock pins arrive about 30 ps ahead of the partition's flops, as
-planned. Across both levels the core clock spreads over 77 ps at the slow
-corner, of which each level alone holds 27 (top) and 45 (partition): the
-partitions' flops arrive on average 32 ps before the top's, because the top
-balanced its tree against the partition latency of the timing view. The
-worst slew on the tree's buffers and gates is 55 ps in the partition and
-92 ps at the top (the input of a trunk buffer, ``clkbuf_2_0__f_clk_core/A``),
-and 125 ps at the SRAM clock pins, which the kit's views accept; the
-constraints set no clock-path limit.
+The SRAM clock pins arrive about 23 ps ahead of the partition's flops at
+the slow corner. Across both levels the core clock spreads over 77 ps at
+the slow corner, of which each level alone holds 28 (top) and 47
+(partition): the partitions' flops arrive on average 45 ps before the top's,
+because the top balanced its tree against the partition latency of the
+timing view. The worst slew on the tree's buffers and gates is 56 ps in the
+partition and 93 ps at the top (the input of a trunk buffer,
+``clkbuf_5_1_0_clk_core/A``), and 127 ps at the SRAM clock pins, which the
+kit's views accept; the constraints set no clock-path limit.
+
+On the layouts of run ms-1 (part-r-6 and top-r-8, the tool's own
+extraction at the top) the same readings were 77 ps across both levels
+(27 top, 45 partition), 92 ps on the top's worst tree buffer input and
+125 ps at the SRAM clock pins.

@@ -25,6 +25,27 @@ at the top's own registers, as when the top is timed alone.
 2. Results
 ==========
 
+On the layouts of run ms-2 (part-r-7 and top-r-9), with the top's
+parasitics from OpenROAD's extraction, flat timing passed at both corners
+in both modes, as given in the following table (ps).
+
+====== ====== ========== ========== ========= =========
+Corner Mode   Setup WNS  Setup TNS  Hold WNS  Hold TNS
+====== ====== ========== ========== ========= =========
+slow   func   +9.1       0          +25.7     0
+slow   shift  +239.8     0          +29.8     0
+fast   func   +132.5     0          +9.1      0
+fast   shift  +446.7     0          +10.4     0
+====== ====== ========== ========== ========= =========
+
+The reset paths that missed in run ms-1 now meet the bound: the partition
+keeps 100 ps of the core period from its reset pins in its own constraints,
+and the top bounds the path to those pins by the other 609 ps, with the
+partition view's reset check set aside at each block, since that check
+subtracts the partition's inside clock latency from a bound that ignores
+clock latency. At the top, the worst path of the path delay group, which holds
+these bounds, has 151 ps of slack at the slow corner (``make check-slack``).
+
 On the layouts of make signoff run ms-1 (part-r-6 and top-r-8) flat timing
 met hold at both corners and missed setup at the slow corner on two reset
 paths, as given in the following table (ps).

@@ -40,7 +40,13 @@ part-r-5     d09956b     core one row in from the die edges, longer pins, routes
                          extraction rules, routed repair to a margin
 part-r-6     abd6233     fixed part-selects in the decimator, port ends   routes clean, slack and every layout
                          kept 10 ps from the repair margins               check pass in make signoff run ms-1
+part-r-7     abd6233     SRAM edge vias removed, reset budget of 100 ps,  routes clean, SIGNOFF PASS in run
+                         via resistance in extraction (flow 0436778)      ms-2 (28 passed)
 ============ =========== ================================================ ===================================
+
+In part-r-7 the upper SRAM row is placed from the core's top: the reset
+budget changed synthesis slightly, the outline came out 0.27 µm shorter
+(219.24 µm), and the row placed from the die's top no longer fitted.
 
 3. Port buffers
 ===============
@@ -99,6 +105,23 @@ with the lead now set to 35 ps. At a lead of 40 ps they had spread from
 11 to 52 ps.
 The worst setup path at sign-off of run part-r-4 adds a lane accumulator
 into the reduction, and the worst hold path is a scan input.
+
+5a. SRAM edge vias
+==================
+
+The top's whole sign-off run ms-1 found 132 M4.S.2 and 402 M4.W.3 markers,
+all inside the partitions, at the same places in each. All lay under the M5
+strap that runs over the pin edge of an SRAM. The SRAM model has no layout,
+so at the top the via pads on its 96 nm supply bars stand alone in the GDS
+(the partition's own DRC reads the macro's LEF pins in their place). Under
+that strap pdngen put 220 single vias whose M4 pad starts 24 nm from the
+end of a signal pin, and 220 three-cut vias whose pad takes the bar's 96 nm
+height, a width that the M4 width table (24, 120, 216 nm and so on) does not
+allow. The grid stage now removes every via on an SRAM bar whose M4 pad has
+no legal height or starts within 40 nm of the pin edge: 440 vias, none of
+them the only via of a bar, since the straps over the inside of each macro
+join every bar (``check_power_grid`` passes, and so does sign-off's grid
+check). No via with a 96 nm pad is left.
 
 6. Not checked
 ==============
