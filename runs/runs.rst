@@ -54,6 +54,8 @@ top-r-7  RTL d09956b    routed      -1.2 s  -1.5 s  -2.8 s  0         0         
 top-r-7e RTL d09956b    routed      -0.3 s  -0.3 s  +0.2 s  0         0         n/a        n/a    ``top_routed.rst``
 part-r-6 RTL abd6233    routed      +15.1 s 0       +8.1 s  0         0         11,998     21.2%  ``partition_routed.rst``
 top-r-8  RTL abd6233    routed      -4.1 s  -15.1 s -0.9 s  0         0         n/a        11.2%  ``top_routed.rst``
+part-r-7 RTL abd6233    routed      +12.9 s 0       +8.1 s  0         0         11,924     12.6%  ``partition_routed.rst``
+top-r-9  RTL abd6233    routed      +8.4 s  0       +9.1 s  0         0         n/a        8.7%   ``top_routed.rst``
 ======== ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
 
 The placeholder netlist had the partition's ports, its twenty macros and

@@ -3,17 +3,17 @@ lcc_channel,bench_lanes,12
 lcc_channel,bench_search_cycles,411461
 lcc_channel,bench_search_end_ns,300093
 lcc_channel,bench_search_start_ns,8367
-lcc_channel,cell_area_um2,11998
-lcc_channel,core_area_um2,22515.8
-lcc_channel,die_area_um2,38215.8
-lcc_channel,excepted_endpoints,2168
-lcc_channel,exceptions,8
-lcc_channel,hold_slack_ns,0.008087
-lcc_channel,max_delays_ns,0.709
+lcc_channel,cell_area_um2,11924
+lcc_channel,core_area_um2,22139.8
+lcc_channel,die_area_um2,38168.8
+lcc_channel,excepted_endpoints,2176
+lcc_channel,exceptions,9
+lcc_channel,hold_slack_ns,0.008083
+lcc_channel,max_delays_ns,0.809
 lcc_channel,period_ns,0.709
-lcc_channel,power_mw,127.843
+lcc_channel,power_mw,127.472
 lcc_channel,search_lane_cycles,4.93753e+06
-lcc_channel,setup_slack_ns,0.015125
-lcc_channel,synth_cells,60713
+lcc_channel,setup_slack_ns,0.012868
+lcc_channel,synth_cells,60469
 lcc_channel,timed_endpoints,66378
-lcc_channel,wire_length_um,520521
+lcc_channel,wire_length_um,521702

@@ -19,6 +19,8 @@ Run       Level         Layout                      Verdict                    T
 part-s-1  lcc_channel   part-r-5 (RTL d09956b)      FAIL, 23 passed, 6 failed  65 min
 ms-1      lcc_channel   part-r-6 (RTL abd6233)      FAIL, 26 passed, 2 failed  84 min
 ms-1      lcc_top       top-r-8 (RTL abd6233)       stopped at landing         > 110 min
+ms-2      lcc_channel   part-r-7 (RTL abd6233)      PASS, 28 passed            58 min
+ms-2      lcc_top       top-r-9 (RTL abd6233)       not ended at landing       > 115 min
 ========= ============= =========================== ========================== ===========
 
 Runs named ms are those of ``make signoff``, which rebuilt both levels from
@@ -156,3 +158,81 @@ top equiv and rtl            partition scan inputs held at 0 in     equiv, rtl: 
 The whole command was not run again on either level after these changes,
 so run ms-1 stays the record of the whole run, and the design is not signed
 off.
+
+5. Run ms-2
+===========
+
+Run ms-2 was made by steps rather than by ``make signoff``: the partition
+was built with the flow of commit 0436778 and signed off alone on the
+machine, and the top, built with ``make -o partition`` so that the signed
+partition stayed as it was, was signed off once the flow of commit 2af8bcd
+gave it positive routed slack one corner a session. The own checks of
+``make signoff`` were then run on the same two layouts, each by its own
+make target. Both whole runs used ``--record``, and ``runs/signoff.csv``
+holds their figures.
+
+5.1 Partition
+-------------
+
+The partition passed every check (``SIGNOFF PASS lcc_channel: 28 passed``;
+not applicable: frozen, antenna, rebuilt, levels, faults, record). Its
+figures are setup +12.9 ps at SS, hold +8.1 ps at FF, static drop 0.89% of
+VDD at 127.5 mW, 0 DRC markers in the 80 windows that the deck drew (45,206
+in eleven rules that stock blocks also break), clock skew 46 ps, port skew
+7 ps, coverage 100% of lines and 99.9% of branches, 90% of all mutants and
+75% of the control mutants caught, within the check's bars. The RTL
+comparison passed with 965 of 46,992 points (lane products) resting on
+20,000 random cycles, as the check notes.
+
+The changes since run ms-1 that reach the partition are the removal of 440
+SRAM edge vias (``runs/partition_routed.rst`` section 5a), the reset budget
+of 100 ps from its reset pins, and the via resistances in extraction.
+
+
+5.2 Top
+-------
+
+The top's whole run had not ended when this record landed. A first whole run on
+the same layout (stopped after 94 minutes, once its outcome was known) had
+passed every check that had ended except two: its DRC and slack checks
+failed only on the pending rows ``lcc_top:drc`` and ``lcc_top:slack``, under
+which nothing failed any more (the deck found no judged marker in 640 of
+the die's 3,200 windows, and slack passed all 42 items), and an earlier run
+of the timing checks alone on the first build of top-r-9 had failed
+``constrained`` and ``exceptions`` on the partition reset pin budget, which
+now stands in the flow's mode only. The rows were removed and the budget
+moved before the second run; the rebuilt top equals top-r-9 (the same
+synthesized netlist and the same DEF).
+
+Of the second run, the following checks had ended at landing, all with
+PASS: lock, size, structure, design, equiv, bench, rtl, coverage, crossings,
+gatesim, placement, mutants, lvs, electrical, parasitics, slack, corners,
+drc, grid, power, exceptions, constrained, clocks, sdc and macros (antenna,
+frozen and rebuilt are not applicable). Still running were the IR drop
+check (one session a rail, VDD then VSS), routing, levels and record, which
+no run of the top has yet finished; their outcome, and so the top's
+verdict, is open. The readings
+that had ended are these:
+
+::
+
+    PASS  gatesim      22 of 22 items passed, 691 s
+    PASS  mutants      2 of 2 items passed, 1995 s
+    PASS  lvs          7 of 7 items passed, 4073 s
+    PASS  slack        42 of 42 items passed, 4387 s
+    PASS  drc          3 of 3 items passed, 4659 s
+            note: the deck ran on 640 of the die's 3200 windows; --seed draws others
+            note: 440102 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  grid         7 of 7 items passed, 4792 s
+    PASS  power        4 of 4 items passed, 5095 s
+    PASS  exceptions   3 of 3 items passed, 6049 s
+    PASS  constrained  19 of 19 items passed, 6049 s
+    PASS  clocks       16 of 16 items passed, 6049 s
+    PASS  sdc          21 of 21 items passed, 6050 s
+    PASS  macros       7 of 7 items passed, 6063 s
+
+The worst slacks in the reports are setup +8.4 ps (func, SS) and hold
++9.1 ps (FF, both modes), as ``make check-slack`` read them. Exceptions and
+constrained, which had failed in an earlier run of the timing checks alone
+on the partition reset pin budget, pass now that the budget stands in the
+flow's mode only.

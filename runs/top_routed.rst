@@ -33,6 +33,9 @@ top-r-6     BUFx16f and BUFx24 on the top's clock trunk          setup -7.5 ps, 
 top-r-7     routed repair to margins of 8 ps and 5 ps           routes clean, sign-off -1.2 ps, -2.8 ps
 top-r-7e    port ends kept 10 ps from both margins              sign-off -0.3 ps, +0.2 ps
 top-r-8     the same, on RTL abd6233 and a new partition build  routes clean, sign-off -4.1 ps, -0.9 ps
+top-r-9     parasitics before constraints, OpenROAD extraction, routes clean, sign-off +8.4 ps,
+            port ends balanced by swaps, launching flops        +9.1 ps
+            swapped, reset pin budget (section 9)
 =========== =================================================== ====================================
 
 3. Partition pins
@@ -174,9 +177,51 @@ top-r-7e. A remedy that the runs point to is a lower clock latency at the
 ports, since each 100 ps of latency costs 10 ps of window to the derates,
 or budgets that the flow and sign-off reference alike.
 
-9. Not checked
-==============
+9. Reading the routed top as sign-off reads it
+==============================================
 
-Only the slack and electrical groups of sign-off were run. The partition is
-timed by its views, not flat. The top's GDS holds 2.46 million filler
-instances in its edge strips and spine, which the decks will read.
+The port misses of top-r-5 to top-r-8 had two causes in the flow, both
+found by timing the routed top of run ms-1 in sessions of the flow's own
+and comparing each reading with sign-off's reports.
+
+- The constraints pick the reference register of the port budgets from
+  the clock arrivals at the moment they are read. The flow read them before
+  the parasitics, so the pick rested on estimated wires. Read after the
+  parasitics, one corner a session as sign-off does, ``cam_tdata[84]``
+  read -3.2 ps where sign-off read -4.1 ps (it had read +9.8 ps before), and
+  ``cam_tdata[89]`` -0.4 ps of hold where sign-off read -0.9 ps.
+- The layout tool's extraction differs from sign-off's, which is OpenROAD's
+  extractor run on the DEF: on top-r-9's first routed database the path
+  from ``monitor[3].u_monitor.thresh_q[2]`` into ``u_channel3`` read
+  +10.2 ps on the tool's parasitics and -5.0 ps on sign-off's, 9 ps of it in
+  the clock to the launching flop. Both extractions now give the cut layers
+  the platform's via resistances, and the top's routed repair reads
+  OpenROAD's extraction of the routed stage (``flow/rcx.tcl``); OpenROAD's
+  SPEF equals sign-off's in every total.
+
+The routed repair still holds both corners in one session, where the
+constraints pick one reference register for both. Make first reads every
+port end of the routed stage one corner a session
+(``flow/port_windows.tcl``), and the repair shifts its own port readings
+by the median difference: -3.6 ps of setup and -0.9 ps of hold on top-r-9.
+
+A port end's window between setup at the slow corner and hold at the fast
+one is 17 ps at the least, and a buffer moves it by 30 to 60 ps of setup.
+After the repair's usual steps, each port end nearer either margin than
+6 ps has the buffers on its worst path (those whose output drives that
+path alone) swapped, one at a time, among BUFx2 to BUFx6f in the three
+thresholds, keeping the swap that leaves the end furthest from both
+margins: 448 swaps on top-r-9, after which every port end stood at least
+4.7 ps clear of the 8 ps setup and 5 ps hold margins. Ten flops that launch
+paths into the partitions' ``thresh_q`` pins, which repair had left short
+with every buffer at its fastest, took faster scan flops with the same
+pins (SDFHx2 to SDFHx4). One corner a session on the final database, the
+port ends read +13.8 ps setup and +9.1 ps hold, and the whole top +8.4 ps
+and +9.1 ps (``make check-slack``).
+
+10. Not checked
+===============
+
+The partition is timed by its views at the top; flat timing of both levels
+is in ``runs/checks_flat_timing.rst``. The top's GDS holds 2.46 million
+filler instances in its edge strips and spine, which the decks read.
