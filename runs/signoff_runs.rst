@@ -200,7 +200,17 @@ which nothing failed any more (the deck found no judged marker in 640 of
 the die's 3,200 windows, and slack passed all 42 items), and an earlier run
 of the timing checks alone on the first build of top-r-9 had failed
 ``constrained`` and ``exceptions`` on the partition reset pin budget, which
-now stands in the flow's mode only. The rows were removed and the budget
+now stands in the flow's mode only.
+
+The IR drop session of VDD had ended at landing, and its log reads a worst
+case of 118 mV (16.9% of 0.7 V) at the supply terminal of ``u_channel5``,
+which the analysis models at one point of the block, and 14.4 mV (2.06%)
+at the cells of the rows in the channel between ``u_channel0`` and
+``u_channel1``, at about (221 to 231, 344) um, above the top's 2% share.
+How the IR check counts a block's terminal is not known from this run, and
+the VSS session had not ended, so the check's outcome is open; the channel
+rows are a likely miss that no run has yet judged, and the next step is
+straps of the top's grid over the channels. The rows were removed and the budget
 moved before the second run; the rebuilt top equals top-r-9 (the same
 synthesized netlist and the same DEF).
 
@@ -236,3 +246,13 @@ The worst slacks in the reports are setup +8.4 ps (func, SS) and hold
 constrained, which had failed in an earlier run of the timing checks alone
 on the partition reset pin budget, pass now that the budget stands in the
 flow's mode only.
+
+The IR drop session of VDD had ended at landing, and its log reads a worst
+case of 118 mV (16.9% of 0.7 V) at the supply terminal of ``u_channel5``,
+which the analysis models at one point of the block, and 14.4 mV (2.06%)
+at the cells of the rows in the channel between ``u_channel0`` and
+``u_channel1``, at about (221 to 231, 344) um, above the top's 2% share.
+How the IR check counts a block's terminal is not known from this run, and
+the VSS session had not ended, so the check's outcome is open; the channel
+rows are a likely miss that no run has yet judged, and the next step is
+straps of the top's grid over the channels.
