@@ -554,6 +554,16 @@ The top is fed from the bumps of the SoC, assumed as follows.
 The M9 straps of each rail run under the pad centers of that rail, and each
 pad covers at least one strap. The sign-off configuration names these points.
 
+The partitions draw about 3.3 W/mm², twice the die's average, so the mesh has
+five 1.6 µm straps of each rail in every 50 µm bump pitch, on M8 and on M9,
+with the rails in turn 5 µm apart. The top's drop analysis feeds a block's
+current into the centre of each of its supply pin shapes. The partition's
+abstract therefore lists each M5 supply strap as abutting pieces of about
+2.7 µm, which cover the same metal. The analysis then spreads the current
+along the straps, as the partition's own grid draws it. With whole straps,
+it fed each partition at sixteen points in a row across its middle, and
+read 16.9% of drop there (run ms-2).
+
 9. Scan and clock gating
 ========================
 

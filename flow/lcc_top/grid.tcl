@@ -46,15 +46,25 @@ add_pdn_stripe -grid top -layer M6 -width $strap_m6_width -spacing $strap_m6_spa
 add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
     -pitch $strap_m7_pitch -offset $strap_m7_offset
 
-# The mesh straps of each rail lie under that rail's bump pads. The first
-# strap is VDD, centred on the first VDD bump, and the VSS strap follows half
-# a bump pitch later.
-set mesh_offset  [dict get $bump_first VDD]
+# The mesh is mesh_straps straps of each rail in every bump pitch, both
+# ways, VDD and VSS in turn. Each strap position of a pitch is a stripe of
+# its own with the bump pitch, so that every strap lands on the 1 nm grid:
+# a VDD strap and the VSS strap half a bump pitch after it. The first pair
+# lies under the VDD bumps and the VSS bumps. A pair that would start within
+# a strap width of the edge starts a bump pitch later, and its VDD strap
+# moves into the lower edge strip instead.
+if {$mesh_straps % 2 != 1} { error "grid: mesh_straps must be odd, so that the rails alternate" }
+set mesh_step    [expr {$bump_pitch / $mesh_straps}]
 set mesh_spacing [expr {[dict get $bump_first VSS] - [dict get $bump_first VDD] - $mesh_width}]
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
-    -pitch $bump_pitch -offset $mesh_offset -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
-    -pitch $bump_pitch -offset $mesh_offset -starts_with POWER -extend_to_boundary
+for {set k 0} {$k < $mesh_straps} {incr k} {
+    set offset [expr {fmod([dict get $bump_first VDD] + $k * $mesh_step, $bump_pitch)}]
+    if {$offset < $mesh_width} { set offset [expr {$offset + $bump_pitch}] }
+    set offset [expr {round($offset * 1000) / 1000.0}]
+    foreach layer {M8 M9} {
+        add_pdn_stripe -grid top -layer $layer -width $mesh_width -spacing $mesh_spacing \
+            -pitch $bump_pitch -offset $offset -starts_with POWER -extend_to_boundary
+    }
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

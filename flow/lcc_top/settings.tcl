@@ -78,12 +78,18 @@ set cut_pitch_m6_m7    0.078
 set cut_pitch_m8_m9    0.114
 
 # The M8 and M9 mesh follows the bumps. Each rail has a bump on a 50 um grid,
-# VDD at (25, 25) and VSS at (50, 50) plus multiples of 50 um, and each strap
-# runs under the pad centres of its rail.
+# VDD at (25, 25) and VSS at (50, 50) plus multiples of 50 um. Each rail has
+# mesh_straps straps in a bump pitch both ways, and one of them runs under
+# the pad centres of its rail. The partitions draw about 3.3 W/mm2, which a
+# single strap a pitch could not carry within the top's share of the drop.
+# The straps are 1.6 um wide, below the kit's 2 um limit; with seven or nine
+# a pitch the grid generator drops the straps that come within about 2 um of
+# the other rail's, so five is the densest mesh it draws.
 set bump_pitch         50.0
 set bump_pad           16.0
 set bump_first         {VDD 25.0 VSS 50.0}
 set mesh_width         1.6
+set mesh_straps        5
 
 # ---- Scan -------------------------------------------------------------------
 
