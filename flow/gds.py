@@ -79,5 +79,9 @@ for index in layout.layer_indexes():
     drawn = layout.layer(info.layer, 0)
     top.shapes(drawn).insert(top.shapes(index))
 
-layout.write(gds_out)
+# Without time stamps the same layout gives the same bytes, so that a rebuilt
+# block still matches the GDS its sign-off run read.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_out, save)
 print("gds: %s written, %d cells" % (gds_out, layout.cells()))
