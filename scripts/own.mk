@@ -6,7 +6,7 @@ CHECKS_DIR    := build/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_LEVELS  := lcc_channel lcc_top
 
-.PHONY: check-views scan-flush check-targets check-verdict-path flat-timing clock-tree check-slack
+.PHONY: check-views scan-flush check-targets check-verdict-path flat-timing clock-tree check-slack check-ir-sum
 
 # ---- Layout views -----------------------------------------------------------
 
@@ -70,6 +70,16 @@ check-targets:
 check-slack: build/flow/$(DESIGN)/slack_slow.txt build/flow/$(DESIGN)/slack_fast.txt
 	@python3 scripts/check_slack.py --log build/flow/$(DESIGN)/slack_slow.txt --corners slow
 	@python3 scripts/check_slack.py --log build/flow/$(DESIGN)/slack_fast.txt --corners fast
+
+# ---- Drop per rail -----------------------------------------------------------
+
+# The drops of the two levels, as their last sign-off runs read them, added
+# up per rail against the specification's 3%
+check-ir-sum:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/ir_sum.py --partition build/signoff/lcc_channel/report.json \
+	    --top build/signoff/lcc_top/report.json > $(CHECKS_DIR)/ir_sum.txt; \
+	    status=$$?; cat $(CHECKS_DIR)/ir_sum.txt; exit $$status
 
 # ---- Verdict path -----------------------------------------------------------
 

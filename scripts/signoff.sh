@@ -60,6 +60,7 @@ step signoff_top       signoff_level lcc_top
 
 # ---- Own checks ---------------------------------------------------------------
 
+step ir_sum           make check-ir-sum
 step slack_part       make DESIGN=lcc_channel check-slack
 step slack_top        make DESIGN=lcc_top check-slack
 step floorplan_part   make DESIGN=lcc_channel check_floorplan
