@@ -91,6 +91,22 @@ set bump_first         {VDD 25.0 VSS 50.0}
 set mesh_width         1.6
 set mesh_straps        5
 
+# ---- Routed repair ----------------------------------------------------------
+
+# Flat timing of both levels read the hold of the top's camera port
+# registers up to 3.4 ps worse than the top timed alone (-0.8 ps against
+# +2.6 ps on build top-r-10), while setup read the same. The top's routed
+# repair keeps hold that much further from zero, and takes the room from the
+# setup margin, since both readings of setup agree with sign-off's. The two
+# margins together stay within the narrowest port window of about 17 ps.
+set eco_setup_margin  7.0
+set eco_hold_margin   9.0
+
+# Hold repair left the worst of those registers at +0.8 ps, with 31 ps of
+# setup, short of the 35 ps of setup that a padding buffer is given room
+# for in the partition. At the top a port end takes one from 15 ps of setup.
+set hold_buffer_room  15.0
+
 # ---- Scan -------------------------------------------------------------------
 
 # The top's flops form the first segment of each chain, which then passes
