@@ -123,6 +123,17 @@ them the only via of a bar, since the straps over the inside of each macro
 join every bar (``check_power_grid`` passes, and so does sign-off's grid
 check). No via with a 96 nm pad is left.
 
+5b. Supply pins of the abstract
+===============================
+
+The top's drop analysis feeds a hardened block's current into the centre of
+each of its supply pin shapes (``top_routed.rst`` section 10). The
+hand-off LEF therefore lists each of the partition's 32 M5 supply straps
+as 81 abutting pieces of about 2.7 µm, which cover the same metal
+(``flow/handoff.tcl``). The partition's layout, DEF and GDS do not change:
+rebuilt from the same sources, part-r-7's DEF came out byte for byte the
+same, and so did its GDS once it was written without time stamps.
+
 6. Not checked
 ==============
 

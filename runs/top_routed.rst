@@ -219,7 +219,59 @@ pins (SDFHx2 to SDFHx4). One corner a session on the final database, the
 port ends read +13.8 ps setup and +9.1 ps hold, and the whole top +8.4 ps
 and +9.1 ps (``make check-slack``).
 
-10. Not checked
+10. Power mesh and the partitions' supply pins (top-r-10, top-r-11)
+===================================================================
+
+The VDD session of the IR check of run ms-2 read 16.9% of drop on top-r-9,
+at the supply terminal of ``u_channel5``. Its log and current file show
+how the analysis models a hardened block: the block's current enters at the
+centre of each of its supply pin shapes, which the 1 mΩ terminal
+connections of the analysis join into one node. The partition's sixteen
+VDD pins were whole M5 straps over its height, so each partition's 127 mW
+entered at sixteen points in a row across its middle. Computed from the
+current file with the kit's sheet resistances, one segment dropped up to
+70 mV on the M5 pieces from those points to the nearest M6 crossing, 48 mV
+on M7 and 31 mV on M6, and the channel rows beside the partitions' middles
+read 2 to 6%.
+
+- The partition's abstract lists each supply strap as abutting pieces of
+  about 2.7 µm (``flow/handoff.tcl``). The metal is the same; the analysis
+  now spreads the current along the straps, as the partition's own grid
+  draws it.
+- The top's mesh has five 1.6 µm straps of each rail in every 50 µm bump
+  pitch, on M8 and on M9, in place of one, the rails in turn 5 µm apart.
+  With seven or nine straps a pitch the grid generator dropped the straps
+  that came within about 2 µm of the other rail's, without a message.
+
+A trial drop analysis of the grid stage, with the partitions' power alone
+and the sign-off configuration's bump points, run outside the flow and not
+kept, read 16.9% on the old grid and old pins (as sign-off did), 2.4% with
+the pieces on the old mesh, and 1.2% (VDD) and 1.1% (VSS) with both
+changes. Sign-off's own reading of the routed top is in
+``signoff_runs.rst`` section 6.
+
+The new mesh changes the top's placement and routing. Build top-r-10
+routed with no router violation and read +2.2 ps of setup and +2.6 ps of
+hold one corner a session (``make check-slack``), but flat timing read
+-0.8 ps of hold at the fast corner on three camera port registers
+(``pipe[3].u_cam_pipe.slice[0].data[26]`` the worst), 3.4 ps below the top
+timed alone, while setup read alike. The port budgets count from the
+mean clock arrival of the level's registers, and in flat timing that mean
+includes the partitions' registers; that the mean sits earlier at the fast
+corner there is the likely cause, not measured.
+
+For top-r-11 the top's routed repair keeps a hold margin of 9 ps and a
+setup margin of 7 ps (5 and 8 ps in the partition), and pads a port end
+that has 15 ps of setup with a buffer (35 ps in the partition). The worst
+of the three registers went from +0.3 to +13.1 ps of hold. The top's worst
+ends, one corner a session, are now setup +2.2 ps
+(``u_swap_detector.centered[15][12]``, inside the top) and hold +3.4 ps
+(``pipe[1].u_cam_pipe.slice[0].data[22]``, whose 17 fF wire after a BUFx2
+leaves no buffer swap that improves both sides, and whose setup of 15 ps
+is short of the 63 ps that a padding buffer costs at the slow corner).
+The floorplan and target checks pass (8.0% SLVT of 23,271 cells).
+
+11. Not checked
 ===============
 
 The partition is timed by its views at the top; flat timing of both levels
