@@ -21,6 +21,8 @@ ms-1      lcc_channel   part-r-6 (RTL abd6233)      FAIL, 26 passed, 2 failed  8
 ms-1      lcc_top       top-r-8 (RTL abd6233)       stopped at landing         > 110 min
 ms-2      lcc_channel   part-r-7 (RTL abd6233)      PASS, 28 passed            58 min
 ms-2      lcc_top       top-r-9 (RTL abd6233)       not ended at landing       > 115 min
+ms-3      lcc_channel   part-r-7 (RTL abd6233)      PASS, 27 passed            76 min
+ms-3      lcc_top       top-r-11 (RTL abd6233)      PASS, 28 passed            135 min
 ========= ============= =========================== ========================== ===========
 
 Runs named ms are those of ``make signoff``, which rebuilt both levels from
@@ -256,3 +258,111 @@ How the IR check counts a block's terminal is not known from this run, and
 the VSS session had not ended, so the check's outcome is open; the channel
 rows are a likely miss that no run has yet judged, and the next step is
 straps of the top's grid over the channels.
+
+6. make signoff, run ms-3
+=========================
+
+Run ms-3 is one ``make signoff`` in a fresh clone of commit 046f0b6, with
+an empty build folder: both levels built from their sources to GDS at 8
+threads (7 min for the partition, 20 min for the top), the whole sign-off
+command on the partition and then on the top, each with ``--record``, and
+then every own check. A landing run shared the machine during the first
+hour of the partition's sign-off. The clone stood outside the project's
+own folder, so sign-off's lock check found no locked limits to compare and
+was not applicable in both runs; ``signoff lock`` passes in the project's
+folder, where the landing checks run it.
+
+The partition rebuilt byte for byte: its DEF equals that of part-r-7, and
+so does its GDS now that the GDS carries no time stamps. The top's DEF
+equals that of top-r-11 built in the working tree (``runs/top_routed.rst``
+section 10).
+
+6.1 Partition
+-------------
+
+``SIGNOFF PASS lcc_channel: 27 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record``, in 76 minutes. Its recorded
+figures are those of run ms-2, value for value (setup +12.9 ps, hold
++8.1 ps, 127.5 mW, drop 0.89% of VDD and 0.72% of VSS).
+
+6.2 Top
+-------
+
+``SIGNOFF PASS lcc_top: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, faults, record``, in 135 minutes. This is the first whole run of
+the top to reach a verdict. The report's lines, as the run printed them,
+notes shortened to those that bear on a figure:
+
+::
+
+    PASS  size         2 of 2 items passed, 118 s
+    PASS  structure    6 of 6 items passed, 120 s
+    PASS  design       14 of 14 items passed, 137 s
+    PASS  equiv        6 of 6 items passed, 145 s
+    PASS  bench        15 of 15 items passed, 226 s
+    PASS  coverage     3 of 3 items passed, 314 s
+    PASS  rtl          6 of 6 items passed, 406 s
+    PASS  crossings    9 of 9 items passed, 456 s
+    PASS  gatesim      22 of 22 items passed, 516 s
+    PASS  mutants      2 of 2 items passed, 1319 s
+    PASS  placement    4 of 4 items passed, 1935 s
+    PASS  grid         7 of 7 items passed, 2990 s
+    PASS  power        4 of 4 items passed, 3368 s
+            note: each lcc_channel counts with the 127.5 mW of its own run
+    PASS  macros       7 of 7 items passed, 3461 s
+    PASS  lvs          7 of 7 items passed, 4199 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  drc          3 of 3 items passed, 5282 s
+            note: the deck ran on 640 of the die's 3200 windows; --seed draws others
+            note: 570198 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  parasitics   3 of 3 items passed, 5308 s
+    PASS  electrical   13 of 13 items passed, 5309 s
+    PASS  slack        42 of 42 items passed, 5309 s
+            note: timed by the project's Liberty views as given, not flat: lcc_channel
+    PASS  corners      11 of 11 items passed, 5309 s
+    PASS  ir           2 of 2 items passed, 5880 s
+            note: static, with ideal supplies: VDD at the 650 points of power.sources; VSS at the 540 points of power.sources
+    PASS  exceptions   3 of 3 items passed, 7050 s
+    PASS  constrained  19 of 19 items passed, 7050 s
+    PASS  clocks       16 of 16 items passed, 7050 s
+    PASS  sdc          21 of 21 items passed, 7053 s
+    PASS  routing      6 of 6 items passed, 8083 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS lcc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The items that carry the main figures read as follows.
+
+::
+
+    slack  setup/func/SS  0.002223 ns (at least 0), u_swap_detector.mean_diff[4]$_DFF_P_/QN to u_swap_detector.centered[15][12]$_DFF_P_/D
+    slack  hold/func/FF   0.003385 ns (at least 0), cam_tdata[54] to pipe[1].u_cam_pipe.slice[0].data[22]$_DFF_P_/D
+    slack  hold/shift/FF  0.003385 ns (at least 0), cam_tdata[54] to pipe[1].u_cam_pipe.slice[0].data[22]$_DFF_P_/D
+    ir     drop/VDD       1.1773 % (at most 2), 8.24 mV at clkbuf_12_16__f_clk_core (301.158, 225.45)
+    ir     drop/VSS       1.1104 % (at most 2), 7.77 mV at u_channel5 (132.624, 109.627)
+    routing opens         0 of 24902 signal nets open
+    routing rules         0 violations
+    levels lcc_channel    build/signoff/lcc_channel/report.json says PASS
+
+Setup is +2.2 ps (func, SS) and hold +3.4 ps (FF, both modes), as
+``make check-slack`` read them on the same layout. The static drop is 1.18%
+of VDD and 1.11% of VSS at 779 mW, against 16.9% at a partition's terminal
+in run ms-2: the partition's supply straps now reach the analysis in
+pieces and the mesh has five straps a rail in each bump pitch
+(``runs/top_routed.rst`` section 10). The top's clock skew is 31 ps and its
+port skew 21 ps over its own registers. The routing check, which no earlier
+run had finished, ran the router's checker over the die in five strips in
+about 75 minutes.
+
+6.3 Own checks
+--------------
+
+The drop of both levels added per rail (``make check-ir-sum``):
+
+::
+
+    # rail  partition %  top %  sum %  limit %
+    VDD          0.889  1.177  2.066      3.0  pass
+    VSS          0.723  1.110  1.834      3.0  pass
+    IR SUM PASS
+
