@@ -370,11 +370,25 @@ def main():
     # netlist were once linked with new ones and left a symbol undefined.
     for stale in ("observed.txt",):
         (work / stale).unlink(missing_ok=True)
-    shutil.rmtree(work / "obj", ignore_errors=True)
-    run([args.verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         *(["--hierarchical"] if apart else []), *shlex.split(args.verilator_options),
-         "--top-module", "scan_flush_tb", "-j", str(args.threads), "--Mdir", str(work / "obj"), *sources],
-        work / "build.log", scan["timeout_s"])
+    build = [args.verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+             *(["--hierarchical"] if apart else []), *shlex.split(args.verilator_options),
+             "--top-module", "scan_flush_tb", "-j", str(args.threads), "--Mdir", str(work / "obj"), *sources]
+    # In the hierarchical build the compiler once read a block's C++ file
+    # while the simulator's front end was still writing it (run ms-3). Such
+    # a build is tried once more from an empty folder, and says so; any
+    # other failure, or a second one, fails the check.
+    for attempt in (1, 2):
+        shutil.rmtree(work / "obj", ignore_errors=True)
+        try:
+            run(build, work / "build.log", scan["timeout_s"])
+            break
+        except CheckError:
+            log = (work / "build.log").read_text(errors="replace")
+            if attempt == 2 or not (apart and "verilated.mk" in log and ": error:" in log):
+                raise
+            shutil.copy(work / "build.log", work / "build_1.log")
+            print("SCAN FLUSH NOTE: the hierarchical build stopped on a C++ compile error "
+                  "(build_1.log) and was tried once more")
     run([str((work / "obj" / "Vscan_flush_tb").resolve()), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"],
         work / "run.log", scan["timeout_s"], cwd=work)
 
