@@ -38,6 +38,27 @@ level and corner set is missing.
 2. Results
 ==========
 
+On the layouts of make signoff run ms-3 (part-r-7 and top-r-11) the
+partition's figures are those of run ms-2 below. The top's clock tree was
+built anew with the new mesh, and its figures are these (ps, func,
+``clk_core`` unless named):
+
+=========== ======== ============= ======= ========= ========= ========= ======= ===========
+Level       Corner   Group         Sinks   Least     Mean      Largest   Skew    Sink slew
+=========== ======== ============= ======= ========= ========= ========= ======= ===========
+top         slow     own flops     6,082   680.6     698.5     708.1     27.5    46.7
+top         slow     partition     14,286  632.5     645.6     679.1     46.6    50.6
+top         slow     all flops     91,798  611.1     643.5     708.1     97.0    50.6
+top         slow     ring, all     5,564   440.9     449.3     462.2     21.3    43.9
+top         fast     own flops     6,082   386.9     407.9     418.0     31.1    28.1
+top         fast     all flops     91,798  354.8     382.8     418.0     63.1    28.1
+=========== ======== ============= ======= ========= ========= ========= ======= ===========
+
+The top's own flops sit 59 ps later at the slow corner than on top-r-9,
+and the skew over both levels grew from 77 to 97 ps; neither is a target,
+and flat timing passes. The worst clock slew is 103.7 ps at the top's slow
+corner, with no clock-path slew limit in the constraints.
+
 Both levels reported at both corners, from the layouts of run ms-2
 (part-r-7 and top-r-9, ``runs/signoff_runs.rst``), with the top's
 parasitics from OpenROAD's extraction. The figures of ``clk_core`` and

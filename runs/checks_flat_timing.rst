@@ -25,6 +25,26 @@ at the top's own registers, as when the top is timed alone.
 2. Results
 ==========
 
+On the layouts of make signoff run ms-3 (part-r-7 and top-r-11), with the
+top's parasitics from OpenROAD's extraction, flat timing passed at both
+corners in both modes, as given in the following table (ps). The setup
+figure is the top's own worst path (``u_swap_detector.centered[15][12]``)
+and the fast hold figure the top's camera port register
+``pipe[1].u_cam_pipe.slice[0].data[22]``, both as the top alone read them.
+On the first build with the new mesh (top-r-10) the fast corner's hold read
+-0.8 ps on three other camera port registers, 3.4 ps below the top alone,
+which the routed repair's margins then mended (``runs/top_routed.rst``
+section 10).
+
+====== ====== ========== ========== ========= =========
+Corner Mode   Setup WNS  Setup TNS  Hold WNS  Hold TNS
+====== ====== ========== ========== ========= =========
+slow   func   +2.2       0          +26.2     0
+slow   shift  +214.9     0          +30.1     0
+fast   func   +124.7     0          +3.4      0
+fast   shift  +454.8     0          +7.0      0
+====== ====== ========== ========== ========= =========
+
 On the layouts of run ms-2 (part-r-7 and top-r-9), with the top's
 parasitics from OpenROAD's extraction, flat timing passed at both corners
 in both modes, as given in the following table (ps).

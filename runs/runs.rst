@@ -56,6 +56,8 @@ part-r-6 RTL abd6233    routed      +15.1 s 0       +8.1 s  0         0         
 top-r-8  RTL abd6233    routed      -4.1 s  -15.1 s -0.9 s  0         0         n/a        11.2%  ``top_routed.rst``
 part-r-7 RTL abd6233    routed      +12.9 s 0       +8.1 s  0         0         11,924     12.6%  ``partition_routed.rst``
 top-r-9  RTL abd6233    routed      +8.4 s  0       +9.1 s  0         0         n/a        8.7%   ``top_routed.rst``
+top-r-10 RTL abd6233    routed      +2.2    0       +2.6    0         0         n/a        8.0%   ``top_routed.rst``
+top-r-11 RTL abd6233    routed      +2.2 s  0       +3.4 s  0         0         n/a        8.0%   ``top_routed.rst``
 ======== ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
 
 The placeholder netlist had the partition's ports, its twenty macros and
@@ -83,3 +85,10 @@ margins rerun on the routed database of top-r-7, and part-r-6 and top-r-8
 the build of both levels that make signoff run ms-1 signed off
 (``signoff_runs.rst``), which took 19 min for both levels at 8 threads on a
 shared machine.
+
+Runs top-r-10 and top-r-11 are the top with the partition's supply pins in
+pieces and the five-strap mesh, the second with the routed repair's wider
+hold margin at the top (``top_routed.rst`` section 10); their slack is read
+one corner a session. Run top-r-11 is the top that make signoff run ms-3
+rebuilt and signed off (``signoff_runs.rst`` section 6).
+

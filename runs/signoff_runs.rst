@@ -366,3 +366,44 @@ The drop of both levels added per rail (``make check-ir-sum``):
     VSS          0.723  1.110  1.834      3.0  pass
     IR SUM PASS
 
+The steps of ``make signoff`` and their outcome, as its summary gave them
+(the run took 4 h 29 min):
+
+::
+
+    build_partition      pass    428s
+    build_top            pass   1199s
+    signoff_partition    pass   4575s
+    signoff_top          pass   8104s
+    ir_sum               pass      1s
+    slack_part           pass     10s
+    slack_top            pass     57s
+    floorplan_part       pass      7s
+    targets_part         pass     35s
+    targets_top          pass     50s
+    bumps_top            pass      0s
+    scan_part            pass    146s
+    scan_top             FAIL    193s
+    verdict_path         pass     54s
+    equiv_part           pass     37s
+    equiv_top            pass     13s
+    bench_4state         pass      2s
+    flat_timing          pass   1097s
+    clock_tree           pass    115s
+    1 failed
+
+So run ms-3 did not pass as a whole: the top's scan flush failed before it
+simulated. Its hierarchical build stopped on a C++ file of the partition
+block that the compiler read while the simulator's front end was still
+writing it (``expected ')' at end of input`` at line 3,743 of a file that
+had 8,199 lines when read afterwards). The same check, run again by its own
+make target on the same two layouts in the working tree (whose DEFs equal
+the run's), passed: ``SCAN FLUSH PASS lcc_top, 11733 shift cycles at
+5.0 ns`` over all nine chains through the six partitions. The scan flush now
+tries such a build once more and says so (``scripts/scan_flush.py``); a
+whole ``make signoff`` has not been run since that change.
+
+Flat timing passed at both corners in both modes (setup +2.2 ps at the slow
+corner, hold +3.4 ps at the fast one, ``runs/checks_flat_timing.rst``), and
+the clock figures are in ``runs/checks_clock_tree.rst``.
+
