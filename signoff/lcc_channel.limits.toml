@@ -47,3 +47,8 @@ max = 470000
 figure = "search_lane_cycles"
 value = "bench_search_cycles * bench_lanes"
 max = 5181926
+
+# outline at the 62% start utilization (RTL frozen): 38,169 um2 of die, 1% for row and site snapping
+[[goal]]
+figure = "die_area_um2"
+max = 38600

@@ -83,3 +83,11 @@ max = 470000
 figure = "search_lane_cycles"
 value = "bench_search_cycles * bench_lanes"
 max = 5181926
+
+# outline from the partitions at 62%: three columns and two rows of 38,169 um2 each,
+# two 11.66 um channels, a 51.8 um spine that holds the 45 um keep-out, edge strips
+# no wider than a channel, 1.3:1; about 603 x 464 um, 279,500 um2; the margin covers
+# the partition's own 1% and grid snapping
+[[goal]]
+figure = "die_area_um2"
+max = 284000
