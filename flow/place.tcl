@@ -23,12 +23,7 @@ global_placement -timing_driven -density $place_density
 
 # ---- Scan chains ------------------------------------------------------------
 
-# A level whose chains run on through blocks has a stitch of its own.
-if {[file exists flow/$design/stitch.tcl]} {
-    source flow/$design/stitch.tcl
-} else {
-    source flow/stitch.tcl
-}
+source flow/stitch.tcl
 
 # ---- Placement with the chains ----------------------------------------------
 

@@ -2,6 +2,9 @@
 # stitch.tcl  Scan chains by clock domain, stitched by location
 # ----------------------------------------------------------------------------
 
+if {$chain_shape ni {serpentine out_and_back}} { error "stitch: unknown chain_shape $chain_shape" }
+if {$chain_end ni {port partition}} { error "stitch: unknown chain_end $chain_end" }
+
 # ---- Clock domains ----------------------------------------------------------
 
 # The clock port behind a clock pin, back through buffers and clock gates
@@ -48,12 +51,12 @@ foreach inst [$block getInsts] {
 
 # ---- Chain order ------------------------------------------------------------
 
-# Units are cut into equal stripes by x. Each chain climbs the west half of
-# its stripe and comes down the east half, so both ends lie near the south
-# edge where the scan pins are.
 proc unit_x {unit} { lindex [[lindex $unit 0] getLocation] 0 }
 proc unit_y {unit} { lindex [[lindex $unit 0] getLocation] 1 }
 
+# Serpentine: units are cut into equal stripes by x. Each chain climbs the
+# west half of its stripe and comes down the east half, so both ends lie
+# near the south edge where the scan pins are.
 proc serpentine {units count} {
     set sorted [lsort -command {apply {{a b} {expr {[unit_x $a] - [unit_x $b]}}}} $units]
     set size   [expr {int(ceil([llength $sorted] / double($count)))}]
@@ -68,7 +71,44 @@ proc serpentine {units count} {
     return $chains
 }
 
-# ---- Stitching --------------------------------------------------------------
+# Out and back: units are cut into bands of equal count by height. Each
+# chain runs east along the lower half of its band and back west along the
+# upper half, so it ends at the west end of the spine, next to the first
+# partition's scan pins. The unit nearest to the scan input port is then
+# moved to the front, which keeps the run from the port short.
+proc out_and_back {units count} {
+    set sorted [lsort -command {apply {{a b} {expr {[unit_y $a] - [unit_y $b]}}}} $units]
+    set size   [expr {int(ceil([llength $sorted] / double($count)))}]
+    set chains {}
+    for {set index 0} {$index < $count} {incr index} {
+        set band [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set out  [lsort -command {apply {{a b} {expr {[unit_x $a] - [unit_x $b]}}}} [lrange $band 0 $half-1]]
+        set back [lsort -command {apply {{a b} {expr {[unit_x $b] - [unit_x $a]}}}} [lrange $band $half end]]
+        lappend chains [concat $out $back]
+    }
+    return $chains
+}
+
+proc nearest_first {chain port} {
+    set box    [[lindex [$port getBPins] 0] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best 0
+    set best_distance inf
+    set position 0
+    foreach unit $chain {
+        set distance [expr {abs([unit_x $unit] - $port_x) + abs([unit_y $unit] - $port_y)}]
+        if {$distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+        }
+        incr position
+    }
+    linsert [lreplace $chain $best $best] 0 [lindex $chain $best]
+}
+
+# ---- Chain ends -------------------------------------------------------------
 
 # Removes the cells that drove a net that nothing reads any more, such as the
 # tie cell and buffers behind the scan outputs that the RTL holds low.
@@ -86,14 +126,51 @@ proc drop_dead_driver {net} {
     }
 }
 
+# The port behind a net, back through the buffers that placement has put in
+proc port_behind {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return "" }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# The partition pin that the scan input port drives, through buffers
+proc partition_entry {pin} {
+    set block [ord::get_db_block]
+    set entry "NULL"
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::partition_master} continue
+        set iterm [$inst findITerm $pin]
+        if {[port_behind [$iterm getNet]] eq $pin} { set entry $iterm }
+    }
+    if {$entry eq "NULL"} { error "stitch: $pin reaches no partition" }
+    return $entry
+}
+
+# ---- Stitching --------------------------------------------------------------
+
+# A chain that ends at a partition is cut in between the scan input port and
+# the partition's scan input: the port feeds the first unit, and the last
+# unit's output feeds the partition.
 proc stitch {chain index order_file} {
     set block [ord::get_db_block]
-    set in_port [$block findBTerm "scan_in\[$index\]"]
-    set net [$in_port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$index\]"]
-        $in_port connect $net
+    set pin "scan_in\[$index\]"
+    if {$::chain_end eq "partition"} {
+        set entry [partition_entry $pin]
+        set net [$entry getNet]
+        $entry disconnect
+    } else {
+        set in_port [$block findBTerm $pin]
+        set net [$in_port getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block $pin]
+            $in_port connect $net
+        }
     }
+
     set count 0
     foreach unit $chain {
         foreach inst $unit {
@@ -108,19 +185,27 @@ proc stitch {chain index order_file} {
             incr count
         }
     }
+
+    if {$::chain_end eq "partition"} {
+        $entry connect $net
+        return "$count flops, then [[$entry getInst] getName]"
+    }
     set out_port [$block findBTerm "scan_out\[$index\]"]
     set tied [$out_port getNet]
     $out_port disconnect
     drop_dead_driver $tied
     $out_port connect $net
-    return $count
+    return "$count flops"
 }
 
 set order_file [open $build/scan_chains.txt w]
 set index 0
 foreach {domain count} [list clk_core $core_chains clk_ring $ring_chains] {
-    foreach chain [serpentine [dict get $units $domain] $count] {
-        puts "stitch: chain $index on $domain, [stitch $chain $index $order_file] flops"
+    foreach chain [$chain_shape [dict get $units $domain] $count] {
+        if {$chain_shape eq "out_and_back"} {
+            set chain [nearest_first $chain [$block findBTerm "scan_in\[$index\]"]]
+        }
+        puts "stitch: chain $index on $domain, [stitch $chain $index $order_file]"
         incr index
     }
 }

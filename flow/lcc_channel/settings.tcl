@@ -31,6 +31,10 @@ set pin_groups {
 set core_chains        8
 set ring_chains        1
 
+# Chains run in stripes by x, north and back, from scan_in to scan_out.
+set chain_shape        serpentine
+set chain_end          port
+
 # Reset synchronizer stages stay off the chains. A synchronizer's first stage
 # is always followed by its own second stage, so it never feeds another flop.
 set scan_skip          {*.meta_n$* *.sync_n$* *.hold_n$* *.out_n$* *.copy_n$*}

@@ -110,9 +110,13 @@ set hold_buffer_room  15.0
 # ---- Scan -------------------------------------------------------------------
 
 # The top's flops form the first segment of each chain, which then passes
-# through the partitions from u_channel0 to u_channel5.
+# through the partitions from u_channel0 to u_channel5. The segment runs in
+# bands by y, east and back west, and ends at the scan input of the first
+# partition.
 set core_chains        8
 set ring_chains        1
+set chain_shape        out_and_back
+set chain_end          partition
 set scan_skip          {*.meta_n$* *.sync_n$* *.hold_n$* *.out_n$* *.copy_n$*}
 set sync_first_stage   {.stage1$ .stage2$}
 
