@@ -106,7 +106,22 @@ simulation ran, and only chain 3 failed, with exit status 1:
 A missing netlist, a missing model, a Verilator error and a run past the
 time-out of 1,500 s each end the check with status 2.
 
-5. Not checked
+5. Stitch script
+================
+
+The top's own stitch script was folded into the generic one, which now
+takes the chain order (``chain_shape``) and the chain end (``chain_end``)
+from the Scan settings of each level. The place stage was run on the scan
+databases of run ms-3 (commit 046f0b6) with four threads, once with the
+former scripts and once with the folded one, on both levels. The chain
+order files (15,139 flops on the partition, 6,466 at the top), the placed
+DEF and the placed database came out byte for byte the same, and equal to
+those of run ms-3, so the later stages were not run again. A level that
+sets an unknown value stops the stage: with ``chain_end`` set to
+``scan_out`` the partition's place stage exited with status 1 and wrote no
+database.
+
+6. Not checked
 ==============
 
 Verilator has two states, so an unknown value that reaches a chain shows as
