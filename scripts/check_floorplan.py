@@ -15,6 +15,10 @@ from netlist import CheckError, flow_settings, read_lefs, read_targets, run_chec
 ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180", "W": "R90", "E": "R270", "FE": "MX90", "FW": "MY90"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
+# Widths are differences of floats read from DEF units, so bounds on them
+# allow half a unit.
+HALF_UNIT = 0.5e-3
+
 
 # ---- DEF --------------------------------------------------------------------
 
@@ -304,6 +308,22 @@ def check_outline(report, targets, layout):
                 f"{x1 - x0:.3f} x {y1 - y0:.3f} um, {aspect:.3f}:1 against {targets['aspect_ratio']:.2f}:1")
 
 
+def area_goal(path):
+    """The die area bound among the goals of a limits file."""
+    if not Path(path).is_file():
+        raise CheckError(f"limits {path} do not exist")
+    goals = [goal for goal in read_targets(path).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        raise CheckError(f"{path} holds no single die_area_um2 goal with a max")
+    return float(goals[0]["max"])
+
+
+def check_area(report, limit, layout):
+    x0, y0, x1, y1 = layout["die"]
+    report.item("outline/area", die_area(layout) <= limit,
+                f"{x1 - x0:.3f} x {y1 - y0:.3f} um, {die_area(layout):,.0f} um2, at most {limit:,.0f} um2")
+
+
 def check_partitions(report, targets, settings, layout, masters):
     partition = settings["partition_master"]
     placed = {n: c for n, c in layout["components"].items() if c["master"] == partition}
@@ -331,6 +351,16 @@ def check_partitions(report, targets, settings, layout, masters):
     limit = targets["channel_width_max"]
     report.item("partitions/channels", bool(widths) and max(widths) <= limit and min(widths) > 0,
                 f"channels of {', '.join(f'{w:.3f}' for w in widths)} um, at most {limit:.0f} um")
+
+    # The outline must reach its aspect ratio through the partition's shape,
+    # so an edge strip may be no wider than the narrowest channel.
+    boxes = [box_of(c, masters) for c in placed.values()]
+    west = min(box[0] for box in boxes) - layout["die"][0]
+    east = layout["die"][2] - max(box[2] for box in boxes)
+    narrowest = min(widths) if widths else 0.0
+    report.item("partitions/edge_strips",
+                bool(widths) and -HALF_UNIT <= min(west, east) and max(west, east) <= narrowest + HALF_UNIT,
+                f"west {west:.3f} um and east {east:.3f} um, at most the narrowest channel ({narrowest:.3f} um)")
 
 
 def check_keepout(report, targets, layout, masters):
@@ -499,6 +529,7 @@ def main():
     parser.add_argument("--build", required=True, help="the design's build folder")
     parser.add_argument("--placed", help="layout to check, by default detail.def in the build folder")
     parser.add_argument("--targets", default=str(Path(__file__).resolve().parent / "targets.toml"))
+    parser.add_argument("--limits", help="limits file with the die area goal, by default the level's in signoff/")
     args = parser.parse_args()
 
     targets = read_targets(args.targets)
@@ -513,7 +544,11 @@ def main():
     if unknown:
         raise CheckError(f"no LEF for {', '.join(unknown[:5])}")
 
+    limits = args.limits or Path(__file__).resolve().parent.parent / "signoff" / f"{args.design}.limits.toml"
+    area_limit = area_goal(limits)
+
     report = Report()
+    check_area(report, area_limit, placed)
     if top:
         check_outline(report, targets, placed)
         check_partitions(report, targets, settings, placed, masters)
