@@ -229,11 +229,22 @@ def check_macros(report, targets, settings, layout, masters):
     report.item("macros/ring_rows", len(rows) == targets["ring_rows"] and gap < targets["macro_north_gap_max"],
                 f"{len(rows)} rows, {gap:.2f} um from the north edge")
 
-    channel = targets["macro_pin_channel"]
-    boxes = [(c["x"] - channel, c["y"], c["x"], c["y"] + master["height"]) for c in ring.values()]
-    inside = [n for n, c in layout["components"].items()
-              if c["master"] != sram and any(b[0] < c["x"] < b[2] and b[1] < c["y"] < b[3] for b in boxes)]
-    report.item("macros/channels", not inside, f"{len(inside)} cells in the ring pin channels")
+    # Free width west of each ring macro, up to the nearest cell, macro or die
+    # edge beside it. The floorplan may spread spare width over the channels
+    # or leave it as one strip, so only the narrowest channel is bounded.
+    boxes = [box_of(c, masters) for c in layout["components"].values() if c["placed"]]
+    channels = {}
+    for name, component in ring.items():
+        west, bottom, top = component["x"], component["y"], component["y"] + master["height"]
+        edges = [min(box[2], west) for box in boxes
+                 if box[0] < west and box[1] < top and box[3] > bottom]
+        channels[name] = west - max(edges + [layout["die"][0]])
+    least = targets["macro_pin_channel_min"]
+    narrow = sorted(name for name, width in channels.items() if width < least - HALF_UNIT)
+    widths = sorted(channels.values())
+    report.item("macros/channels", bool(channels) and not narrow,
+                f"{len(channels)} pin channels of {widths[0]:.3f} to {widths[-1]:.3f} um, at least {least:.1f} um"
+                + (f", narrower: {narrow[:3]}" if narrow else "") if channels else "no ring macro")
 
 
 def check_partition_pins(report, targets, settings, layout):
