@@ -18,21 +18,31 @@ level are given in the following table.
 Item                Partition                                    Top
 =================== ============================================ ===================================
 utilization         62% ±1 at the floorplan, 70% at most later   not a target
-outline             the floorplan's die                          1.30:1 ±0.03
+outline             the floorplan's die, area within the         1.30:1 ±0.03, area within the
+                    limits file's ``die_area_um2`` goal          limits file's ``die_area_um2`` goal
 partitions          not applicable                               3 x 2, upper R0, lower MX
-channels            not applicable                               at most 12 um between columns
+channels            not applicable                               at most 12 um between columns,
+                                                                 west and east edge strips no wider
+                                                                 than the narrowest channel
 keep-out            not applicable                               45 x 45 um, off centre, no cells,
                                                                  blockages and no wires on M1 to M5
 pins                every signal pin on the south (spine) edge   cam west, disp east, verdict and
                                                                  alarm north, ring, scan, test,
                                                                  clocks and resets south
 macros              16 ring macros R0 in two rows, pins west,    not applicable
-                    4 display macros facing the lanes
+                    at least 5.0 um free west of each, 4
+                    display macros facing the lanes
 layers              signals to M5, supply pins on M5             signals to M7, supply to M9
 chains              8 core and 1 ring chain, balanced to 2%,     the same, each through u_channel0
                     one clock each                               to u_channel5 in order
 SLVT                at most 25% of logic cells                   at most 25% of logic cells
 =================== ============================================ ===================================
+
+The strips and channels are measured from the placed partitions and the die
+of the layout. The pin channel of a ring macro is the free width from its
+west edge to the nearest cell, macro or die edge that overlaps it in height,
+so the ring may spread its spare width over wider channels or leave it as
+one strip between two columns.
 
 2. Results
 ==========
@@ -119,7 +129,66 @@ The placed layout cut off inside its net list ended with status 2:
 
     FLOORPLAN ERROR: build/checks/bad/lcc_top_cut.def has no NETS section
 
-5. Not checked
+5. Outline goals on the run ms-3 layouts
+========================================
+
+The area, edge strip and pin channel items were added for the reshaped
+outline, in which the partition becomes about 185 x 206 um and the top about
+603 x 464 um. No layout of that outline existed yet, so the items were run
+on copies of the placed and routed layouts of run ms-3 (commit 046f0b6),
+which keep the earlier outline. The figures are given in the following
+table, and the placed and routed layouts read the same.
+
+======================== ============================ ============================
+Figure                   Partition                    Top
+======================== ============================ ============================
+Die                      174.096 x 219.240 um         638.064 x 490.320 um
+Die area against goal    38,169 of 38,600 um²         312,856 of 284,000 um²
+Aspect ratio             not a target                 1.301:1
+Channels between columns not applicable               11.664 um, all four
+Edge strips              not applicable               46.224 um west and east
+Ring pin channels        5.022 to 5.042 um            not applicable
+Result                   pass, every item             fail, two items
+======================== ============================ ============================
+
+The partition passed every item, the unchanged ones among them, on both of
+its layouts. The top failed the two new items that the wide strips break,
+with exit status 1 from ``make DESIGN=lcc_top check-targets``:
+
+::
+
+    FAIL  outline/area             638.064 x 490.320 um, 312,856 um2, at most 284,000 um2
+    FAIL  partitions/edge_strips   west 46.224 um and east 46.224 um, at most the narrowest channel (11.664 um)
+    FLOORPLAN FAIL (2) lcc_top
+
+Copies of the placed layouts were then changed one way each, to see every
+new item fail and to see both arrangements of the ring accepted. The results
+are given in the following table.
+
+=============================================== ======================= ==========================
+Change to the copy                              Item                    Result
+=============================================== ======================= ==========================
+ring macro 3 moved 1 um west                    macros/channels         FAIL, 4.042 um, alone
+die 11.016 um wider, ring channels 1.377 wider  macros/channels         PASS, 6.399 to 6.419 um
+die 11.016 um wider, columns 4 to 7 moved east  macros/channels         PASS, 5.022 to 16.058 um
+partition goal lowered to 38,000 um²            outline/area            FAIL, 38,169 um², alone
+partition area goal removed                     whole check             ERROR, exit status 2
+top die cut to strips of 11.664 um              partitions/edge_strips  PASS
+top die as above, 0.054 um wider east           partitions/edge_strips  FAIL, east 11.718 um
+``u_channel2`` moved 1.08 um east               partitions/channels     FAIL, 12.744 um
+=============================================== ======================= ==========================
+
+In the third copy the spare 11.016 um stands as one strip west of column 4.
+The wider partition copies also failed ``outline``, ``outline/area`` and two
+pin groups, and the cut top copies failed ``outline/aspect`` (1.160:1),
+because those copies move neither the floorplan nor the pins.
+
+Note that at 185 x 206 um and a 51.84 um spine the top reaches exactly
+1.30:1 only with strips of about 12.3 um, which is wider than a channel. With
+strips equal to the channel the outline comes to about 1.297:1, within the
+tolerance.
+
+6. Not checked
 ==============
 
 Routing layers of signal wires and the wires over the keep-out are read
@@ -128,3 +197,5 @@ flow's own layer setting are read at every stage. A via is placed by its
 position alone, so a via stack that ends just outside the keep-out and
 reaches into it with its enclosure is not seen. Port budgets, placement
 legality and the routing top layer stay with the sign-off command.
+
+The new outline itself has not been checked, since it had no layout yet.
