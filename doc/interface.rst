@@ -342,19 +342,32 @@ partition computes
   ``dm = q_win - q_run``,
 - ``delay_det = (dm >= MARGIN.delay)`` and ``mirror_det = (mm >=
   MARGIN.mirror)``,
-- ``match = (q_win > 0) and (q_win >= thresh_q)``, with ``thresh_q`` sampled
-  at the end of the search,
+- ``match = (q_win > 0) and (q_win >= thresh_q) and not flat``, with
+  ``thresh_q`` sampled at the end of the search and ``flat`` from the
+  variance floor below,
 - ``mirror``: when ``mirror_det``, ``match and (f_win == CTRL.flip_expect)``,
   else its last value,
 - ``live``: when ``delay_det``, ``match``, else its last value,
 - ``latency = ts_display - ts_camera(winner slot)`` modulo 2^32.
 
+The variance floor ``F`` is ``SNAP_SPARE0``, the value of ``SPARE0`` frozen
+with the rest of the snapshot at the start of the search, so a write of
+``SPARE0`` during a search acts from the next search. With ``varx_win`` the
+36-bit varx (section 3.5) of the winning hypothesis, the one whose score is
+``q_win``, the region is flat when ``varx_win < F * 2^20``, that is when
+``varx_win[35:20] < F``. A region with ``varx_win`` equal to ``F * 2^20`` is
+not flat. A flat region clears ``match``, and ``live`` and ``mirror`` then
+follow the rules above with that ``match``. Scores, margins, winner fields,
+latency, timestamps and signatures are reported as without the floor.
+``F`` = 0 never makes a region flat, so with ``SPARE0`` = 0 every output is
+that of the design as frozen before the variance floor ECO.
+
 A search with no valid slot, or with every extent narrowed to nothing, ends
-with ``no_result``, all scores 0 and ``match`` 0. The verdict register
-(``valid``, ``match``, ``live``, ``mirror``) loads exactly 8 core cycles after
-the last beat of the result burst (section 4), and the next search starts only
-after that load. The last values of ``live`` and ``mirror`` clear on core
-reset. ``thresh_q`` is sampled in the cycle in which the score unit finishes.
+with ``no_result``, all scores 0 and ``match`` 0 whatever the floor. The
+verdict register (``valid``, ``match``, ``live``, ``mirror``) loads exactly 8
+core cycles after the last beat of the result burst (section 4), and the next
+search starts only after that load. The last values of ``live`` and
+``mirror`` clear on core reset. ``thresh_q`` is sampled in the cycle in which the score unit finishes.
 
 With ``no_result``, ``delay_det`` and ``mirror_det`` are 0, so ``live`` and
 ``mirror`` keep their values. The winner fields, the latency and the camera
@@ -401,6 +414,10 @@ from signatures received at least 64 cycles before the burst's last beat. A
 pair ``(i, j)`` is compared only once both channels have sent a complete
 signature burst since core reset, so a channel flags no swap before its own
 first signature burst.
+
+A result whose match the variance floor cleared (section 3.6) reports
+``match`` 0. It therefore leaves ``acc`` alone like any other failing result,
+and the ``not match`` term of the swap rule holds for it.
 
 3.9 Latency and stopped streams
 -------------------------------
@@ -559,8 +576,8 @@ Address   Name               Access Reset     Fields
 0x0E      ``EXTENT``         RW     0x1E48    ``[3:0]`` dx_max (0-8), ``[6:4]`` dy_max (0-4),
                                               ``[10:8]`` delay_max (0-6), ``[12:11]`` flip_mask
 0x0F      ``MARGIN``         RW     0x0810    ``[7:0]`` mirror margin, ``[15:8]`` delay margin
-0x10      ``SPARE0``         RW     0x0000    Spare, carried to the core and the snapshot
-0x11      ``SPARE1``         RW     0x0000    Spare, as ``SPARE0``
+0x10      ``SPARE0``         RW     0x0000    Variance floor ``F`` (section 3.6)
+0x11      ``SPARE1``         RW     0x0000    Spare, carried to the core and the snapshot
 0x20      ``STATUS``         RO     0x0000    ``[0]`` busy, ``[1]`` valid, ``[2]`` match, ``[3]`` live,
                                               ``[4]`` mirror, ``[5]`` delay_det, ``[6]`` mirror_det,
                                               ``[7]`` no_result, ``[10:8]`` newest slot,
@@ -579,9 +596,13 @@ Address   Name               Access Reset     Fields
 0x2C      ``SNAP_CTRL``      RO     0x0000    ``CTRL`` as frozen by the last search
 0x2D      ``SNAP_EXTENT``    RO     0x0000    ``EXTENT`` as frozen by the last search
 0x2E      ``SNAP_MARGIN``    RO     0x0000    ``MARGIN`` as frozen by the last search
-0x2F      ``SNAP_SPARE0``    RO     0x0000    ``SPARE0`` as frozen by the last search
+0x2F      ``SNAP_SPARE0``    RO     0x0000    Variance floor as frozen by the last search
 0x30      ``SNAP_SPARE1``    RO     0x0000    ``SPARE1`` as frozen by the last search
 ========= ================== ====== ========= =================================================
+
+``SPARE0`` and ``SNAP_SPARE0`` keep their names from the design as frozen
+before the variance floor ECO, which holds ``SPARE0`` as a plain spare,
+carried to the core and the snapshot without effect.
 
 Every read-write register stores all 16 bits. Bits outside the fields in the
 table read back as written and have no effect, and unused bits of read-only

@@ -578,23 +578,53 @@ Chain k of the top runs through its own segment and then through
 Clock gates are ``clock_gate`` wrappers. Their test enable is 1 in shift mode,
 so every gated register shifts.
 
-10. ECO provision
-=================
+10. Variance floor ECO
+======================
 
-After sign-off a variance floor will clear a match when the camera region is
-nearly flat. The partition is prepared for it so that the change stays within
-1% of its instances (about 500) with outline, pins and macros kept, and holds
-in all six placements because they are one master.
+A match must not count when the camera region is nearly flat, because a
+capped lens facing a blank display can score high. The variance floor that
+the Cowes-LCC interface specifies in section 3.6 clears such a match. It is
+added after sign-off as an ECO on the partition, with outline, pins and
+macro placement kept. The change must stay within 1% of the partition's
+instances (about 700 of the 72,810 routed), and it holds in all six
+placements because they are one master.
 
-- ``SPARE0`` and ``SPARE1`` are ring registers that travel in the
-  configuration bundle and the search snapshot like the other registers
-  (interface, section 5.3), so their core copies exist before the change.
-- The score unit keeps varx of each flip's best.
-- The change compares the winner's varx with ``SPARE0`` and clears match when
-  the region is flatter. ``SPARE0`` has 16 bits and varx 36, and the compare
-  takes the upper bits of varx at a scale that the ECO fixes. It costs a few
-  dozen cells.
-- Room is kept near the score unit for those cells.
+The floor ``F`` is ``SNAP_SPARE0``, and the match is cleared when the
+winner's varx is below ``F * 2^20``. With 1,152 samples of each kind,
+
+``varx = 1152*Sxx - SxL^2 - SxG^2 = 1152^2 * (sL^2 + sG^2)``,
+
+where ``sL^2`` and ``sG^2`` are the per-sample variances of the camera
+region's luma and gradient samples. Since 2^20 / 1152^2 = 0.790, one unit
+of ``SPARE0`` stands for 0.790 of summed per-sample variance, and the full
+scale of 65,535 for about 51,800. varx is at most 4.31e10 (section 3.3), so
+its bits ``[35:20]`` never exceed 41,148 and a larger floor clears every
+match. A varx equal to ``F * 2^20`` keeps the match. ``F`` = 0 clears none,
+so at the reset value of ``SPARE0`` every output is exactly that of the
+frozen design. ``F`` is frozen with the snapshot, so a new floor acts from
+the next search that starts after its write reaches the core.
+
+The top is unchanged. A cleared result reports ``match`` 0, so the channel
+monitor, which updates the threshold average only from results with
+``match``, ``mirror`` and ``live`` all 1, leaves the average alone as for
+any other failing result. The result also raises ``alarm_score``, and the
+``not match`` term of the swap rule holds for it.
+
+The score unit compares bits ``[35:20]`` of the winner's varx with
+``SNAP_SPARE0``, and search control clears match with the result before the
+result register loads. The winner's varx is read from the select that
+quantization uses for ``q_win``, which rests on the winner's best from the
+end of the last score until the next search finishes, so no select is
+added. The ECO is a 16-bit compare and one gate, a few dozen cells placed
+near the score unit. It adds no register, so the register names and scan
+chains of the frozen design stay as they are. No port of ``lcc_channel``
+changes, and ``lcc_top`` is not touched.
+
+The RTL in ``rtl/`` stays as frozen, so that make still rebuilds the pre-ECO
+database. The change is a patch in ``eco/`` against it, and ``make
+eco-src`` builds a copy of the committed repository with the patch applied
+exactly, without fuzz or offset. The layout ECO works on the routed pre-ECO
+partition database and matches its registers by name.
 
 11. Verification
 ================
