@@ -558,7 +558,18 @@ class Verdict:
         self.mirror = 0
 
 
-def decide(result, flip_expect, margin_mirror, margin_delay, thresh_q, last):
+# One unit of the variance floor is 2^20 of varx
+FLOOR_SHIFT = 20
+
+
+def floor_clears(result, floor):
+    """The winner's region is flatter than the floor (SNAP_SPARE0)."""
+    if result.winner is None:
+        return False
+    return result.winner.varx < floor << FLOOR_SHIFT
+
+
+def decide(result, flip_expect, margin_mirror, margin_delay, thresh_q, last, floor=0):
     """Result flags of a finished search; last holds live and mirror kept."""
     flags = {}
     flags['no_result'] = int(result.no_result)
@@ -568,6 +579,9 @@ def decide(result, flip_expect, margin_mirror, margin_delay, thresh_q, last):
         flags['delay_det'] = int(result.dm >= margin_delay)
         flags['mirror_det'] = int(result.mm >= margin_mirror)
     match = int(result.q_win > 0 and result.q_win >= thresh_q)
+    flags['cleared'] = int(match and floor_clears(result, floor))
+    if flags['cleared']:
+        match = 0
     flags['match'] = match
     win_flip = result.winner.flip if result.winner else 0
     flags['mirror'] = int(match and win_flip == flip_expect) if flags['mirror_det'] else last.mirror

@@ -51,7 +51,7 @@ STATUS, RESULT, SCORE, SCORE2 = 0x20, 0x21, 0x22, 0x23
 LAT_LO, LAT_HI = 0x24, 0x25
 CAM_EV0, CAM_EV1, DISP_EV0, DISP_EV1 = 0x26, 0x27, 0x28, 0x29
 DROPS, SEARCHES = 0x2A, 0x2B
-SNAP_CTRL = 0x2C
+SNAP_CTRL, SNAP_SPARE0 = 0x2C, 0x2F
 SNAPSHOT = (CH_CTRL, EXTENT, MARGIN, SPARE0, SPARE1)
 
 CHANNEL_RESET = {
@@ -344,7 +344,7 @@ class Channel:
         thresh = top.thresh(self.index)
         flip_expect = (run.snap[CH_CTRL] >> 1) & 1
         margin = run.snap[MARGIN]
-        flags = m.decide(result, flip_expect, margin & 0xFF, margin >> 8, thresh, self.verdict)
+        flags = m.decide(result, flip_expect, margin & 0xFF, margin >> 8, thresh, self.verdict, run.snap[SPARE0])
         self.verdict.valid = 1
         self.verdict.match = flags['match']
         self.verdict.live = flags['live']

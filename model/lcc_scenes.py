@@ -127,6 +127,24 @@ def speckle(seed, count, level=100, base=None, width=64, height=32):
     return image
 
 
+def stretch(image, gain, level=100):
+    """Contrast stretched about level, as a display that amplifies its input."""
+    return [[clamp(level + gain * (v - level)) for v in row] for row in image]
+
+
+def signature_blocks(seed, image, gain, steps=2):
+    """Adds gain times a step from -steps to steps to each signature block."""
+    rng = Rng(seed, 17)
+    out = [list(row) for row in image]
+    for i in range(4):
+        for j in range(4):
+            offset = gain * rng.between(-steps, steps)
+            for y in range(4 + 6 * i, 10 + 6 * i):
+                for x in range(8 + 12 * j, 20 + 12 * j):
+                    out[y][x] = clamp(out[y][x] + offset)
+    return out
+
+
 # ----------------------------------------------------------------------------
 # Moving scenes
 # ----------------------------------------------------------------------------

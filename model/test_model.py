@@ -5,6 +5,7 @@
 import types
 import unittest
 
+import lcc_cases
 import lcc_model as m
 import lcc_run as run
 from lcc_scenes import Rng, Scene
@@ -330,6 +331,77 @@ class Verdicts(unittest.TestCase):
         passing = {'match': 1, 'mirror': 1, 'live': 1}
         self.assertEqual(m.learn(1024, passing, 255), 1151)
         self.assertEqual(m.learn(1024, dict(passing, live=0), 255), 1024)
+
+
+class VarianceFloor(unittest.TestCase):
+    unit = 1 << m.FLOOR_SHIFT
+
+    def decide(self, varx, floor, q_run=100, last=None):
+        result = types.SimpleNamespace(q_win=200, q_run=q_run, q_other=20, dm=200 - q_run, mm=180, no_result=False)
+        result.winner = hyp(1, varx)
+        return m.decide(result, 0, 16, 8, 100, last or m.Verdict(), floor)
+
+    def verdict(self, flags):
+        return (flags['match'], flags['live'], flags['mirror'], flags['cleared'])
+
+    def test_cleared(self):
+        self.assertEqual(self.verdict(self.decide(40 * self.unit - 1, 40)), (0, 0, 0, 1))
+        self.assertEqual(self.verdict(self.decide(1, 0xFFFF)), (0, 0, 0, 1))
+
+    def test_kept(self):
+        self.assertEqual(self.verdict(self.decide(40 * self.unit + 1, 40)), (1, 1, 1, 0))
+        self.assertEqual(self.verdict(self.decide(41 * self.unit - 1, 40)), (1, 1, 1, 0))
+
+    def test_equal(self):
+        self.assertEqual(self.verdict(self.decide(40 * self.unit, 40)), (1, 1, 1, 0))
+        self.assertEqual(self.verdict(self.decide(0xFFFF * self.unit, 0xFFFF)), (1, 1, 1, 0))
+
+    def test_zero(self):
+        for varx in (1, self.unit - 1, (1 << 36) - 1):
+            self.assertEqual(self.verdict(self.decide(varx, 0)), (1, 1, 1, 0))
+
+    def test_cleared_keeps_live_without_delay(self):
+        # dm = 5 is below the delay margin, so live keeps its last value
+        last = m.Verdict()
+        last.live, last.mirror = 1, 1
+        flags = self.decide(self.unit, 2, q_run=195, last=last)
+        self.assertEqual(self.verdict(flags), (0, 1, 0, 1))
+        self.assertEqual(flags['delay_det'], 0)
+
+    def test_cleared_does_not_teach(self):
+        flags = self.decide(self.unit, 2)
+        self.assertEqual(m.learn(1024, flags, 200), 1024)
+
+    def test_no_result(self):
+        empty = m.search(ramp_thumb(), {}, (2, 1, 6, 3))
+        flags = m.decide(empty, 0, 0, 0, 0, m.Verdict(), 0xFFFF)
+        self.assertEqual((flags['match'], flags['cleared'], flags['no_result']), (0, 0, 1))
+
+    def test_two_tone(self):
+        # 2304 * 144 * 16^2 = 81 * 2^20
+        image = lcc_cases.two_tone(72, 88)
+        self.assertEqual(lcc_cases.region_varx(image), 81 * self.unit)
+        thumb = m.decimate_lumas(image, 64, 32, ONE_TO_ONE)
+        result = m.search(thumb, {0: thumb}, (0, 0, 0, 1))
+        self.assertEqual((result.winner.varx, result.q_win), (81 * self.unit, 255))
+        for floor, match in ((81, 1), (82, 0)):
+            self.assertEqual(m.decide(result, 0, 16, 8, 96, m.Verdict(), floor)['match'], match)
+
+    def test_write_acts_from_next_search(self):
+        r = run.Runner('floor')
+        r.frame_size([0], 64, 32)
+        r.write([0], run.EXTENT, run.extent_word(4, 2, 0, 1))
+        image = lcc_cases.capped(5)
+        r.cam({0: r.image(image)})
+        r.disp({0: r.image(image)})
+        r.wait(300)
+        r.write([0], run.SPARE0, 40)
+        r.disp({0: r.image(image)})
+        r.wait_done([0])
+        first, second = (s for _, s in r.searches)
+        self.assertEqual((first.snap[run.SPARE0], first.flags['match']), (0, 1))
+        self.assertEqual((second.snap[run.SPARE0], second.flags['match'], second.flags['cleared']), (40, 0, 1))
+        self.assertEqual(r.channels[0].read(run.SNAP_SPARE0), 40)
 
 
 class Signatures(unittest.TestCase):
