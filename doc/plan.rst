@@ -668,6 +668,47 @@ Run                  Content
 ``reset_random``     Resets at the minimum length from a random start state
 ==================== ===============================================================
 
+The ECO's bench is this bench with the testbench patch of the ECO, run by
+``make eco-bench`` on the patched copy of the repository. It adds the two
+runs in the following table, whose cases set a floor of 40 unless a value is
+given. A floor of 40 is about 32 of summed per-sample variance, between a
+capped lens (about 8) and a fogged view (about 73).
+
+=============== ================ ==============================================
+Run             Case             Content
+=============== ================ ==============================================
+``floor``       ``floor_flat``   After a round that matches on every channel
+                                 at floor 0, lens caps facing their own nearly
+                                 blank displays score 255 and are cleared. With
+                                 moving noise live and mirror then fall to 0,
+                                 and with still frames ``delay_det`` is 0 and
+                                 live keeps 1. A fogged view and a full-contrast
+                                 view are kept. A faint block pattern that its
+                                 display stretches is cleared and raises swap
+                                 against the camera that shows the blocks. A
+                                 lens cap with ``SPARE0`` at 0 and ``SPARE1`` at
+                                 0xFFFF is kept. Cleared results leave the
+                                 thresholds alone.
+``floor``       ``floor_equal``  One hypothesis a channel. A two-tone frame
+                                 whose varx is exactly 81 x 2^20 is kept at
+                                 floor 81 and cleared at 82. A noise frame is
+                                 kept at its ``varx[35:20]`` and cleared one
+                                 above. A full scene is cleared at 0x8000 and
+                                 kept at its own ``varx[35:20]`` (4,917).
+``floor_write`` ``floor_write``  A floor written during a search acts from the
+                                 next search, also for a display that already
+                                 waits, and a floor set back to 0 during a
+                                 cleared search lets the next search match.
+                                 ``SNAP_SPARE0`` is read after every search.
+=============== ================ ==============================================
+
+The patch also writes ``SPARE0`` to 0 before the clean search of
+``reset_random``, because a core reset keeps the random floor of its
+traffic. The floors of ``reset_domains`` (0x1111 and 0x2222) stay below
+``varx[35:20]`` of its noise images (about 11,200), so its matches stand
+unchanged. On the frozen RTL the eleven runs pass and both new runs fail
+where a floor clears a match.
+
 11.2 Throughput figures
 -----------------------
 
