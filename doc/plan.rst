@@ -706,8 +706,10 @@ The patch also writes ``SPARE0`` to 0 before the clean search of
 ``reset_random``, because a core reset keeps the random floor of its
 traffic. The floors of ``reset_domains`` (0x1111 and 0x2222) stay below
 ``varx[35:20]`` of its noise images (about 11,200), so its matches stand
-unchanged. On the frozen RTL the eleven runs pass and both new runs fail
-where a floor clears a match.
+unchanged. Without that write, the patched RTL clears the clean search on
+four channels of the first round. On the frozen RTL the eleven runs pass and
+both new runs fail where a floor clears a match. With the RTL patch of the
+ECO all thirteen runs pass (``make eco-bench``, 58 s of simulation).
 
 11.2 Throughput figures
 -----------------------
