@@ -52,22 +52,28 @@ proc nearest_tap {taps place target} {
     return $best
 }
 
-# The point of the nearest row to a place
-proc nearest_row_point {place} {
+# The nearest point of each row to a place, nearest first. Rows level with
+# the macros named in sram_clock_row_skip, from the lowest to the highest,
+# hold too few registers for a tree net of the right arrival, so they are
+# left out.
+proc row_points {place} {
     lassign $place x y
-    set best ""
-    set best_distance inf
+    set skip_low  inf
+    set skip_high -inf
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match $::sram_clock_row_skip [$inst getName]]} continue
+        set skip_low  [expr {min($skip_low, [[$inst getBBox] yMin])}]
+        set skip_high [expr {max($skip_high, [[$inst getBBox] yMax])}]
+    }
+    set points {}
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
+        if {[$box yMax] > $skip_low && [$box yMin] < $skip_high} continue
         set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
         set row_y [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
-        set length [distance $place [list $row_x $row_y]]
-        if {$length < $best_distance} {
-            set best [list $row_x $row_y]
-            set best_distance $length
-        }
+        lappend points [list [distance $place [list $row_x $row_y]] $row_x $row_y]
     }
-    return $best
+    lmap point [lsort -real -index 0 $points] {lrange $point 1 2}
 }
 
 # No cell stands in the pin channels, so each macro clock pin gets a buffer
@@ -87,8 +93,13 @@ foreach clock $clocks {
 set sram_buffers {}
 foreach sram $srams {
     lassign $sram pin clock
-    set place [nearest_row_point [lrange [$pin getAvgXY] 1 2]]
-    set tap [nearest_tap [dict get $taps $clock] $place [expr {[dict get $targets $clock] - $sram_clock_guess}]]
+    # The nearest row can hold no tree net within reach, and the buffer
+    # then goes to the nearest row that has one.
+    set tap ""
+    foreach place [row_points [lrange [$pin getAvgXY] 1 2]] {
+        set tap [nearest_tap [dict get $taps $clock] $place [expr {[dict get $targets $clock] - $sram_clock_guess}]]
+        if {$tap ne ""} break
+    }
     if {$tap eq ""} { error "cts: no net of $clock within reach of [[$pin getInst] getName]" }
     $pin connect [lindex $tap 0]
     set buffer [insert_buffer -buffer_cell $sram_clock_buffer \
@@ -108,7 +119,7 @@ for {set round 0} {$round < $sram_clock_rounds} {incr round} {
         set delay [expr {[clock_arrival $pin $clock] - [clock_arrival [$buffer getName]/A $clock]}]
         set tap [nearest_tap [dict get $taps $clock] [lrange [$input getAvgXY] 1 2] \
                      [expr {[dict get $targets $clock] - $delay}]]
-        if {[lindex $tap 0] ne [$input getNet]} {
+        if {$tap ne "" && [lindex $tap 0] ne [$input getNet]} {
             $input disconnect
             $input connect [lindex $tap 0]
         }
