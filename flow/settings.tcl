@@ -69,6 +69,18 @@ set macro_row_halo    {2.0 2.0}
 set pin_layer_hor     M4
 set pin_layer_ver     M3
 
+# The top stands three columns and two rows of partitions around its spine,
+# with channels between the columns and edge strips no wider than a channel.
+# The partition takes the width at which that top comes to the aspect ratio,
+# so that these settings size both levels. Partition origins sit on 0.432 um,
+# a common multiple of the site width and the M3, M4 and M5 pitches, so that
+# partition pins meet the top's tracks.
+set aspect_ratio      1.30
+set partition_columns 3
+set partition_grid    0.432
+set channel_width_max 12.0
+set spine_height      50.0
+
 # A block's pins are two M4 pitches long, so that a via of the level above
 # lands inside each at any offset of its tracks, mirrored blocks included.
 set pin_size          {0.018 0.096}
@@ -173,6 +185,7 @@ set sram_clock_guess  60.0
 set sram_clock_reach  60.0
 set sram_clock_wire   0.2
 set sram_clock_rounds 2
+set sram_clock_row_skip {}
 
 # ---- Routing ----------------------------------------------------------------
 

@@ -8,21 +8,61 @@ set sram_height [ord::dbu_to_microns [$sram getHeight]]
 
 # ---- Outline ----------------------------------------------------------------
 
-# The width is that of the ring rows, each macro with its channel on the left,
-# and the height follows from the core area.
-set column_pitch [snap_up [expr {$sram_width + $pin_channel}] $site_width]
-set first_column [snap_up $pin_channel $site_width]
-set core_width   [snap_up [expr {$first_column + ($ring_columns - 1) * $column_pitch + $sram_width}] $site_width]
-set core_height  [snap_up [expr {$core_area / $core_width}] $row_height]
+# The width is the least at which the top, with edge strips no wider than a
+# channel, comes to its aspect ratio, and the height follows from the core
+# area. The core stands one row in from the north and south edges, so that
+# the outer rails, and the M5 straps that end on them, lie inside the die.
+set channel [snap_down $channel_width_max $partition_grid]
+set spine   [snap_up $spine_height $macro_grid_y]
 
-# The core stands one row in from the north and south edges, so that the
-# outer rails, and the M5 straps that end on them, lie inside the die.
-set die_height [expr {$core_height + 2 * $row_height}]
+proc top_strip {width} {
+    global core_area row_height aspect_ratio partition_columns channel spine partition_grid
+    set die_height [expr {[snap_up [expr {$core_area / $width}] $row_height] + 2 * $row_height}]
+    set top_height [expr {2 * $die_height + $spine}]
+    set columns    [expr {$partition_columns * $width + ($partition_columns - 1) * $channel}]
+    snap_up [expr {max(0.0, ($aspect_ratio * $top_height - $columns) / 2)}] $partition_grid
+}
+
+# Start a few sites below the width that gives strips exactly as wide as a
+# channel without snapping, and widen site by site.
+set linear [expr {($partition_columns + 1) * $channel - $aspect_ratio * (4 * $row_height + $spine)}]
+set exact  [expr {(-$linear + sqrt($linear ** 2 + 8 * $partition_columns * $aspect_ratio * $core_area)) / (2 * $partition_columns)}]
+set core_width [expr {[snap_down $exact $site_width] - 10 * $site_width}]
+while {[top_strip $core_width] > $channel} {
+    set core_width [expr {$core_width + $site_width}]
+}
+set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+set die_height  [expr {$core_height + 2 * $row_height}]
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $core_width $die_height] \
     -core_area [list 0 $row_height $core_width [expr {$row_height + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "floorplan: outline %.3f x %.3f um" $core_width $die_height]
+puts [format "floorplan: outline %.3f x %.3f um, top edge strips %.3f um" \
+          $core_width $die_height [top_strip $core_width]]
+
+# Ring columns, each macro with its pin channel on its left. Packed columns
+# keep the least channel and leave the spare width as one strip for logic
+# on the free side. Spread columns share it out among the channels.
+set packed_pitch [snap_up [expr {$sram_width + $pin_channel}] $site_width]
+set ring_width   [expr {[snap_up $pin_channel $site_width] + ($ring_columns - 1) * $packed_pitch + $sram_width}]
+if {$ring_width > $core_width} {
+    error [format "floorplan: ring rows of %.3f um do not fit the %.3f um core" $ring_width $core_width]
+}
+switch $ring_spacing {
+    packed {
+        set column_pitch $packed_pitch
+        set first_column [expr {$ring_free_side eq "west" ? [snap_down [expr {$core_width - $ring_width}] $site_width] : 0.0}]
+        set first_column [expr {$first_column + [snap_up $pin_channel $site_width]}]
+    }
+    spread {
+        set column_pitch [snap_down [expr {$core_width / $ring_columns}] $site_width]
+        set first_column [snap_down [expr {$core_width - ($ring_columns - 1) * $column_pitch - $sram_width}] $site_width]
+        lset macro_row_halo 0 $first_column
+    }
+    default { error "floorplan: unknown ring spacing $ring_spacing" }
+}
+puts [format "floorplan: ring columns from %.3f um, pitch %.3f um, pin channels %.3f um" \
+          $first_column $column_pitch [expr {$column_pitch - $sram_width}]]
 
 # ---- Ring macros ------------------------------------------------------------
 

@@ -10,9 +10,14 @@ set ring_macro_pattern *ring*
 set disp_macro_pattern *disp*
 
 # Sixteen ring macros stand in two rows of eight along the north edge, each
-# with its pin channel on its left. The core is exactly as wide as the rows.
+# with its pin channel on its left. The outline is wider than the rows, and
+# spread columns share the spare width among the pin channels. Packed
+# columns, with a free strip on one side, gave the feeder more placed slack
+# but less after the clock tree and at global route.
 set ring_columns       8
 set pin_channel        5.0
+set ring_spacing       spread
+set ring_free_side     east
 set row_gap            3.0
 
 # Rows are cut one pin channel around every macro, so the channels stay free
@@ -39,3 +44,10 @@ set chain_end          port
 # is always followed by its own second stage, so it never feeds another flop.
 set scan_skip          {*.meta_n$* *.sync_n$* *.hold_n$* *.out_n$* *.copy_n$*}
 set sync_first_stage   {.stage1$ .stage2$}
+
+# ---- Clock tree -------------------------------------------------------------
+
+# SRAM clock buffers stay out of rows level with the ring macros. With
+# packed columns the free strip's few registers there gave no tree net of
+# the right arrival, and the east macros were clocked up to 138 ps early.
+set sram_clock_row_skip $ring_macro_pattern

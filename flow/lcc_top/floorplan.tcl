@@ -11,7 +11,9 @@ proc microns_to_dbu {value} {
 # ---- Outline ----------------------------------------------------------------
 
 # Three columns of partitions with plain channels between them and a strip
-# at each side, two rows with the spine between them.
+# at each side, two rows with the spine between them. The partition's width
+# was chosen for this outline, so the strips come out no wider than a
+# channel.
 set partition [[ord::get_db] findMaster $partition_master]
 set partition_width  [ord::dbu_to_microns [$partition getWidth]]
 set partition_height [ord::dbu_to_microns [$partition getHeight]]
@@ -21,7 +23,10 @@ set spine        [snap_up $spine_height $macro_grid_y]
 set column_pitch [expr {$partition_width + $channel}]
 set columns      [expr {$partition_columns * $partition_width + ($partition_columns - 1) * $channel}]
 set die_height   [expr {2 * $partition_height + $spine}]
-set strip        [snap_up [expr {max($edge_strip_min, ($aspect_ratio * $die_height - $columns) / 2)}] $partition_grid]
+set strip        [snap_up [expr {max(0.0, ($aspect_ratio * $die_height - $columns) / 2)}] $partition_grid]
+if {$strip > $channel} {
+    error [format "floorplan: edge strips of %.3f um are wider than the %.3f um channels" $strip $channel]
+}
 set die_width    [expr {$columns + 2 * $strip}]
 set spine_bottom $partition_height
 set spine_top    [expr {$partition_height + $spine}]

@@ -18,18 +18,6 @@ foreach corner {slow fast typical} {
 
 set top_layer          M7
 
-# Partition origins sit on 0.432 um, a common multiple of the site width and
-# the M3, M4 and M5 pitches, so partition pins meet the top's tracks. The
-# floorplan snaps channels, edge strips and spine to that grid and the rows.
-# The edge strips widen beyond their least width until the outline reaches
-# the aspect ratio.
-set partition_columns  3
-set partition_grid     0.432
-set channel_width_max  12.0
-set edge_strip_min     12.0
-set spine_height       50.0
-set aspect_ratio       1.30
-
 # Thermal monitor keep-out, centred on the spine over the west channel
 set keepout_size       45.0
 set keepout_channel    0
