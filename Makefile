@@ -19,6 +19,14 @@ include tools/tools.mk
 
 export FLOW_HOOKS
 
+# The routed stages are extracted again as sign-off extracts them
+# (flow/rcx.tcl), and the routed repair and port readings take those
+# parasitics. The layout tool's own extraction read long top nets and clock
+# branches up to 15 ps faster than sign-off's, and the partition's routed
+# slack 5 ps slower. ROUTED_EXTRACTION = own takes the tool's instead.
+ROUTED_EXTRACTION ?= rcx
+export ROUTED_EXTRACTION
+
 FLOW_STAGES := floorplan grid scan place repair detail cts groute route eco final
 VIEW_CORNERS := slow typical fast
 
@@ -124,11 +132,6 @@ picture: $(BUILD)/placed.png
 check_floorplan: $(BUILD)/detail.odb
 	python3 scripts/check_floorplan.py --design $(DESIGN) --build $(BUILD)
 
-# A level whose make include sets ROUTED_EXTRACTION = rcx has its routed
-# stages extracted again as sign-off extracts them (flow/rcx.tcl), and the
-# routed repair and port readings take those parasitics.
-ROUTED_EXTRACTION ?= own
-export ROUTED_EXTRACTION
 ROUTED_SPEF = $(BUILD)/$1$(if $(filter rcx,$(ROUTED_EXTRACTION)),.rcx).spef
 
 $(BUILD)/%.rcx.spef: $(BUILD)/%.odb flow/rcx.tcl

@@ -26,14 +26,6 @@ partition:
 
 $(LEVEL_VIEWS) $(LEVEL_GDS): partition ;
 
-# ---- Routed extraction ------------------------------------------------------
-
-# The layout tool's extraction read long top nets and clock branches up to
-# 15 ps faster than sign-off's, so the top's routed repair reads the
-# extraction that sign-off makes. The partition keeps the tool's own, which
-# read its routed slack 5 ps below sign-off's.
-ROUTED_EXTRACTION := rcx
-
 # ---- Placed top -------------------------------------------------------------
 
 top_placed: detail $(BUILD)/placed.png
