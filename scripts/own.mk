@@ -45,14 +45,16 @@ check-views: $(TOP_NETLIST) $(TOP_SPEF) $(PARTITION_NETLIST) $(PARTITION_SPEF)
 
 # The model runs a few thousand cycles, so its build time counts and the C++
 # is compiled without optimization.
-SCAN_VERILATOR_OPTIONS ?= -fno-dfg -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0'
+SCAN_VERILATOR_OPTIONS ?= -fno-dfg
+SCAN_MAKE_OPTIONS      ?= OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 SCAN_TOP_OPTIONS       := --partition-netlist $(PARTITION_NETLIST) --partition-apart
 
 scan-flush: $(DESIGN_NETLIST) $(if $(filter lcc_top,$(DESIGN)),$(PARTITION_NETLIST))
 	@mkdir -p $(CHECKS_DIR)/$(DESIGN)
 	@timeout $(CHECK_TIMEOUT) python3 scripts/scan_flush.py --design $(DESIGN) --netlist $(DESIGN_NETLIST) \
 	    $(if $(filter lcc_top,$(DESIGN)),$(SCAN_TOP_OPTIONS)) --work $(CHECKS_DIR)/$(DESIGN)/scan \
-	    --threads $(THREADS) "--verilator-options=$(SCAN_VERILATOR_OPTIONS)" > $(CHECKS_DIR)/$(DESIGN)/scan_flush.txt; \
+	    --threads $(THREADS) "--verilator-options=$(SCAN_VERILATOR_OPTIONS)" \
+	    "--make-options=$(SCAN_MAKE_OPTIONS)" > $(CHECKS_DIR)/$(DESIGN)/scan_flush.txt; \
 	    status=$$?; cat $(CHECKS_DIR)/$(DESIGN)/scan_flush.txt; exit $$status
 
 # ---- Floorplan and targets --------------------------------------------------

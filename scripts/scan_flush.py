@@ -281,6 +281,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the models, bench and simulation")
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--verilator-options", default="", help="more options, as one string")
+    parser.add_argument("--make-options", default="", help="variables of the C++ build, as one string")
     parser.add_argument("--partition-apart", action="store_true",
                         help="build the partition once as a block of its own and use it for every instance")
     parser.add_argument("--threads", type=int, default=2)
@@ -366,29 +367,29 @@ def main():
         sources.append(str(copy))
     sources += [str(model) for model in macro_models]
 
-    # Build and run. The build folder starts empty: objects of an earlier
-    # netlist were once linked with new ones and left a symbol undefined.
+    # Verilate and build. The build folder starts empty: objects of an
+    # earlier netlist were once linked with new ones and left a symbol
+    # undefined.
     for stale in ("observed.txt",):
         (work / stale).unlink(missing_ok=True)
-    build = [args.verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             *(["--hierarchical"] if apart else []), *shlex.split(args.verilator_options),
-             "--top-module", "scan_flush_tb", "-j", str(args.threads), "--Mdir", str(work / "obj"), *sources]
-    # In the hierarchical build the compiler once read a block's C++ file
-    # while the simulator's front end was still writing it (run ms-3). Such
-    # a build is tried once more from an empty folder, and says so; any
-    # other failure, or a second one, fails the check.
-    for attempt in (1, 2):
-        shutil.rmtree(work / "obj", ignore_errors=True)
-        try:
-            run(build, work / "build.log", scan["timeout_s"])
-            break
-        except CheckError:
-            log = (work / "build.log").read_text(errors="replace")
-            if attempt == 2 or not (apart and "verilated.mk" in log and ": error:" in log):
-                raise
-            shutil.copy(work / "build.log", work / "build_1.log")
-            print("SCAN FLUSH NOTE: the hierarchical build stopped on a C++ compile error "
-                  "(build_1.log) and was tried once more")
+    shutil.rmtree(work / "obj", ignore_errors=True)
+    verilate = [args.verilator, "--cc", "--exe", "--main", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                *(["--hierarchical"] if apart else []), *shlex.split(args.verilator_options),
+                "--top-module", "scan_flush_tb", "-j", str(args.threads), "--Mdir", str(work / "obj"), *sources]
+    run(verilate, work / "verilate.log", scan["timeout_s"])
+
+    # The C++ is compiled by a make of its own once verilation has ended.
+    # When the simulator builds a hierarchical model itself under -j, its
+    # makefile verilates the block twice at once into one folder and
+    # compiles the first output while the second still rewrites it (run
+    # ms-3), so a build that verilates again fails the check.
+    makefile, target = ("Vscan_flush_tb_hier.mk", ["hier_build"]) if apart else ("Vscan_flush_tb.mk", [])
+    build = ["make", "-C", str(work / "obj"), "-f", makefile, "-j", str(args.threads),
+             *shlex.split(args.make_options), *target]
+    run(build, work / "build.log", scan["timeout_s"])
+    if "hierMkArgs.f" in (work / "build.log").read_text(errors="replace"):
+        raise CheckError(f"the C++ build verilated the model again, see {work / 'build.log'}")
+
     run([str((work / "obj" / "Vscan_flush_tb").resolve()), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"],
         work / "run.log", scan["timeout_s"], cwd=work)
 
