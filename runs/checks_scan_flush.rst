@@ -120,8 +120,96 @@ those of run ms-3, so the later stages were not run again. A level that
 sets an unknown value stops the stage: with ``chain_end`` set to
 ``scan_out`` the partition's place stage exited with status 1 and wrote no
 database.
+6. Hierarchical build of the top
+================================
 
-6. Not checked
+In run ms-3 the top's check stopped before it simulated, on a C++ compile
+error in the partition block. The build log shows the block verilated twice
+at once into the same folder, and the library compile starting as soon as
+the first of the two had ended:
+
+::
+
+    verilator -f build/checks/lcc_top/scan/obj/Vlcc_channel__hierMkArgs.f
+    verilator -f build/checks/lcc_top/scan/obj/Vlcc_channel__hierMkArgs.f
+    - Verilator: Walltime 94.282 s (elab=8.454, cvt=74.828, bld=0.000); cpu 94.265 s on 1 threads
+    make -f Vlcc_channel.mk -C Vlcc_channel VM_PREFIX=Vlcc_channel
+    Vlcc_channel___024root__19__Slow.cpp:3743:104: error: expected ')' at end of input
+    make[3]: *** [.../verilated.mk:286: Vlcc_channel___024root__19__Slow.o] Error 1
+    - Verilator: Walltime 112.809 s (elab=11.253, cvt=90.088, bld=0.000); cpu 112.792 s on 1 threads
+
+The check called Verilator 5.046 once with ``--binary --hierarchical -j 8``,
+so Verilator built the model itself with ``make -j 8 hier_build`` on the
+makefile that it writes for the hierarchy. That makefile names the block's
+wrapper (``Vlcc_channel/lcc_channel.sv``) and the block's own makefile
+(``Vlcc_channel/Vlcc_channel.mk``) as two targets of one ordinary rule.
+Make takes them as two files that the same recipe makes one at a time, and
+``hier_build`` needs both, the wrapper for the top's verilation and the
+makefile for the block's library. Under ``-j`` both recipes start together.
+The compile began at 94 s on the output of the faster run, while the slower
+one rewrote the same files until 113 s. The top's verilation also carries
+``--binary``, so it builds the block's library from a second make beside the
+one of ``hier_build``. The rule is Verilator's, but it only goes wrong
+when make is asked for both targets under ``-j``, which the check's single
+``--binary -j`` call did. At ``-j 1`` neither overlap can occur.
+
+The race was made to show on demand in a separate build folder. A wrapper
+given to Verilator's make as its verilator command delayed the second of
+two verilations of one arguments file by 20 s. With the check as run in
+ms-3, at 4 threads, the block verilated twice, the delayed run ending 17 s
+after the other. The compiler died on the rewritten precompiled header, and
+the block's library was built by two makes at once:
+
+::
+
+    c++: internal compiler error: Bus error signal terminated program cc1plus
+    make[1]: *** [.../verilated.mk:286: Vlcc_channel___024root__5__Slow.o] Error 4
+    SCAN FLUSH ERROR: verilator exited with 2
+
+The retry that followed run ms-3 would not have caught this case, since it
+looked for ``: error:`` only. It has been removed. The check now verilates
+without building (``--cc --exe --main``), which makes Verilator run only
+the ``hier_verilation`` target, a single chain that verilates the block
+once and the top after it. A make of the check's own (``hier_build`` with
+``-j`` and the optimization settings of ``SCAN_MAKE_OPTIONS``) then
+compiles, and finds every verilated file up to date. A build log that shows
+a further verilation fails the check, because make would run that rule
+twice again.
+
+The builds of the routed top from commit 046f0b6 are compared in the
+following table. Run ms-3 used 8 threads and the others 4 in all. The
+whole time includes reading the netlists and the simulation.
+
+================================ =========== ============= =========== =======
+Build                            Block       Block         Result      Whole
+                                 verilations library makes
+================================ =========== ============= =========== =======
+Before, run ms-3 at ``-j 8``     2 at once   1, failed     C++ error   193 s
+Before, second run 20 s late     2 at once   2 at once     crash       330 s
+After, second run 20 s late      1           1             PASS        346 s
+After, ``make scan-flush``       1           1             PASS        374 s
+After, ``make -j4``, busy core   1           1             PASS        335 s
+================================ =========== ============= =========== =======
+
+Every passing build ended in ``SCAN FLUSH PASS lcc_top, 11733 shift cycles
+at 5.0 ns``. The partition, which builds flat, was run once after the
+change and passed in 122 s (``SCAN FLUSH PASS lcc_channel, 2042 shift
+cycles at 5.0 ns``). Under ``make -j4`` the check's make reported ``-j3
+forced in submake: resetting jobserver mode``, so it keeps a pool of its
+own, as Verilator's make did before.
+
+To see the new failure, the top's arguments file was touched after
+verilation, so that ``hier_build`` verilated the top again. The build
+passed, and the check ended with status 2 after 280 s:
+
+::
+
+    verilator -f build/repro/guard/scan/obj/Vscan_flush_tb__hierMkArgs.f
+    SCAN FLUSH ERROR: the C++ build verilated the model again, see build/repro/guard/scan/build.log
+
+A whole ``make signoff`` has not been run since the change.
+
+7. Not checked
 ==============
 
 Verilator has two states, so an unknown value that reaches a chain shows as
