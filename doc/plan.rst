@@ -334,27 +334,38 @@ synchronizers.
 6.1 Partition
 -------------
 
-The partition outline is derived from its macros and cells. Utilization is
-counted over the core area with macros included, as the floorplan command
-computes it:
+The partition's area is derived from its macros and cells, and its width
+from the top's outline (section 6.2). Utilization is counted over the core
+area with macros included, as the floorplan command computes it:
 
 - 20 macros of 16.72 x 42 µm, 702 µm² each, give 14,045 µm²,
-- cells are estimated at 7,000 µm² for 50,000 cells at 24 lanes,
-- at 62% the core is (14,045 + 7,000) / 0.62 = 33,944 µm².
+- synthesis at 12 lanes gives 9,550 µm² of cells,
+- at 62% the core is (14,045 + 9,550) / 0.62 = 38,056 µm².
 
-The width is that of a row of eight ring macros, each with a 5 µm pin channel
-at its left, 8 x (16.72 + 5) = 173.8 µm. The height follows as
-33,944 / 173.8 = 195 µm, rounded up to whole rows. The outline is therefore
-about 174 x 195 µm. The cell area is an estimate until the first synthesis of
-the partition at full size. The floorplan script computes the outline from
-the synthesized area by the same steps, and the outline is frozen from that
-figure.
+The top holds three columns of partitions of width W and two rows of height
+H around a spine of height s, with a channel of width c between columns and
+an edge strip of width e at each side. It is 1.3:1 when
+3W + 2c + 2e = 1.3 (2H + s). With e = c = 11.664 µm, s = 51.84 µm and
+H = 38,056 / W + 0.54 µm (the core stands one row in from the north and
+south edges), W is 185.4 µm. The floorplan script starts ten sites below
+that width and widens the partition site by site until the top's edge
+strips, snapped as the top snaps them, are no wider than a channel. The
+outline is 185.49 x 205.74 µm, 38,162 µm² of die against the goal of
+38,600 µm², and the top then has strips of exactly one channel. The aspect
+ratio, the channel and the spine are settings shared by both levels, so a
+change to any of them or to the cell area moves both outlines together.
+
+The width is 11.7 µm more than a row of eight ring macros with 5 µm pin
+channels (173.8 µm). Two uses of that width were placed and routed, spread
+columns with pin channels of 6.45 µm and packed columns with 5 µm channels
+and a free strip of 11.4 x 84 µm east of the rows for feeder logic. The
+spread columns are kept (section 6.3).
 
 The arrangement, described for R0 with the spine along the south edge, is as
 follows.
 
 - The sixteen ring macros stand in two rows of eight along the north edge,
-  all R0, with their pins on the left edge facing a 5 µm channel.
+  all R0, with their pins on the left edge facing a 6.45 µm channel.
 - The feeder lies directly under the macro rows, the lanes and the reduction
   in the middle, and the score unit and search control toward the south.
 - The four display macros stand two on each side of the lane area, the west
@@ -399,31 +410,29 @@ Instance       Row          Column       Orientation
 ============== ============ ============ ===================================
 
 The ring and scan order (channel 0 to 5) then runs from one neighbour to the
-next. The die size follows from the partitions:
+next. The die size follows from the partitions (section 6.1):
 
-- height 2 x 195 + 50 µm of spine = 440 µm,
-- width 3 x 174 + 2 x 12 µm of channel = 546 µm, widened to 570 µm for an
-  aspect ratio of 570 / 440 = 1.30,
-- the extra 24 µm gives a strip of about 12 µm at the west and east edges for
-  the port registers and their buffers.
+- height 2 x 205.74 + 51.84 µm of spine = 463.32 µm,
+- width 3 x 185.49 + 2 x 11.664 µm of channel + 2 x 11.664 µm of edge strip
+  = 603.13 µm,
+- aspect ratio 603.13 / 463.32 = 1.302, and 279,440 µm² of die against the
+  goal of 284,000 µm².
 
-These are the first estimates. The first synthesis at full size gave 60,713
-cells at 12 lanes, and the flow sizes the partition from that area at 62%,
-which makes it 174.1 x 219.5 µm (run ``place-2`` and later in the run table).
-The die then becomes 2 x 219.5 + 51.8 µm of spine = 490.9 µm high. Three
-columns and two channels of 11.66 µm take 545.6 µm, and the west and east edge
-strips are widened to about 47 µm each to keep the outline at 638.9 x
-490.9 µm, 1.302:1. The strips hold the port registers and repeaters, and the
-area they add is the price of the taller partition.
+The spine height is set by the keep-out (45 µm) with a margin above and
+below, snapped to the macro grid. The edge strips at the west and east ends
+are as wide as a channel, and hold the camera and readback port registers
+and their buffers. An earlier outline (runs part-r-7 and top-r-11) had a
+partition of 174.1 x 219.2 µm, whose height forced strips of 46.2 µm to
+reach 1.3:1 (638.1 x 490.3 µm). Those strips held no logic, and about
+46,000 µm² of filler.
 
-The height of the spine is set by the keep-out (45 µm) with a margin above and
-below. The 30,000 cells of the top, estimated at 4,200 µm², fill about 9% of
-the spine, the channels and the edge strips (45,000 µm² outside the keep-out),
-which leaves room for the stream pipes and repeaters. Channels between columns
-are at most 12 µm wide.
+The 30,000 cells of the top, estimated at 4,200 µm², fill about 9% of the
+spine, the channels and the edge strips (48,400 µm² outside the partitions
+and the keep-out), which leaves room for the stream pipes and repeaters. Channels
+between columns are at most 12 µm wide.
 
 The 45 x 45 µm keep-out of the process and thermal monitor stands in the
-spine across the channel between the west and middle columns, about 95 µm
+spine across the channel between the west and middle columns, about 99 µm
 west of the die center. It has a placement blockage and routing blockages on
 M1 to M5. East-west wires cross it on M6 alone, because M7 is vertical. The
 crossing wires are counted as follows:
@@ -442,6 +451,36 @@ east end. The verdict and alarm output registers stand in the upper channels
 near the north edge, and the ring, test, clock and reset ports enter through
 the lower channels.
 
+6.3 Ring columns
+----------------
+
+The two uses of the partition's spare width were built through routing from
+the same netlist (runs part-r-8 and part-r-9 in the run table). The feeder
+figures are the worst slack from a ring macro to a lane operand register at
+the slow corner, and the overflow counts the global router's gcell edges over
+capacity before and after the repair at global route. The figures are listed
+in the following table.
+
+========================================== ================== ==================
+Figure                                     Spread (part-r-8)  Packed (part-r-9)
+========================================== ================== ==================
+Pin channels                               6.45 µm            5.04 µm, 11.4 µm strip
+Feeder, placed, ideal clocks               +13.4 ps           +29.9 ps
+Feeder, clock tree built, placement wires  +20.4 ps           +5.4 ps
+Worst setup at global route, before repair +5.7 ps            -15.2 ps
+Worst setup at global route, after repair  +5.7 ps            +0.5 ps
+Edges over capacity, before and after      14 and 19          4 and 9
+Routed setup and hold, sign-off extraction +9.9 and +8.5 ps   +8.1 and +9.9 ps
+Feeder, routed                             +29.4 ps           +28.7 ps
+========================================== ================== ==================
+
+The packed columns gave the feeder 16 ps more slack on ideal clocks, but the
+clock tree took it back. The free strip holds few registers, so its tree nets
+are few and early, and its cells pull the score unit's paths east (the worst
+ends at global route were ``u_score_unit.wide_stored``). The overflow of
+both is one track at scattered gcells and left no router violation. The
+spread columns are kept for the better slack from the clock tree on.
+
 7. Timing budgets
 =================
 
@@ -449,27 +488,31 @@ the lower channels.
 ---------------
 
 The feeder path runs in one cycle from the macro clock to the lane operand
-register, bank and flip select included. Its budget at the slow corner is
-given in the following table.
+register, bank and flip select included. The plan's first budget gave it
+175 ps of select logic and 115 ps of repeated wire over about 195 µm, and
+left 96 ps. The built path has seven stages of select logic and a short
+wire, because the select tree is placed between the macros and the lanes.
+Its figures at the slow corner, from the worst feeder path of run part-r-8
+(routed, sign-off's extraction), are given in the following table.
 
 ============================================================ ==========
 Item                                                         ps
 ============================================================ ==========
 Macro clock to read data, 218 ps typical with 10% derate     240
-Macro and pixel select with flip                             175
-Repeated M4 and M5 wire, about 195 µm                        115
-Setup of the scan flip-flop (SDFHx1)                         33
+Select and flip, six AO32, AO222 and OR3 stages and a buffer 358
+Wire, all stages together                                    31
+Setup of the scan flip-flop (SDFHx1)                         16
 Setup uncertainty                                            21
-5% variation on 530 ps of data and 50 ps of unshared clock   29
-Total                                                        613
-Left of the 709 ps period                                    96
+Capture clock earlier than the macro's, less reconvergence   14
+Total                                                        680
+Left of the 709 ps period                                    29
 ============================================================ ==========
 
-The wire runs from the far upper macro at the west end to the middle of the
-lane area, about 82 µm across and 110 µm down. The macro figure rests on a
-typical-only view and is an estimate. The macro clock pins may be clocked up
-to 50 ps early, which adds margin to the read path and to the macro's 50 ps
-hold requirement on its inputs.
+The budget for the select logic is therefore 360 ps, and the wire about
+30 ps, with the macro clock taken within 30 ps of the capture register's.
+The macro figure rests on a typical-only view and is an estimate. The macro
+clock pins may be clocked up to 50 ps early (section 6.1), which adds margin
+to the read path and to the macro's 50 ps hold requirement on its inputs.
 
 7.2 Verdict path
 ----------------

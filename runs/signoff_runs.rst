@@ -399,9 +399,11 @@ writing it (``expected ')' at end of input`` at line 3,743 of a file that
 had 8,199 lines when read afterwards). The same check, run again by its own
 make target on the same two layouts in the working tree (whose DEFs equal
 the run's), passed: ``SCAN FLUSH PASS lcc_top, 11733 shift cycles at
-5.0 ns`` over all nine chains through the six partitions. The scan flush now
-tries such a build once more and says so (``scripts/scan_flush.py``); a
-whole ``make signoff`` has not been run since that change.
+5.0 ns`` over all nine chains through the six partitions. The cause was
+found later in the check's own call of the simulator, which let its make
+verilate the partition model twice at once; the check now verilates before
+it builds, and the retry that was first added is gone (scan flush record,
+section 6).
 
 Flat timing passed at both corners in both modes (setup +2.2 ps at the slow
 corner, hold +3.4 ps at the fast one, ``runs/checks_flat_timing.rst``), and
