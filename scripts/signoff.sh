@@ -16,8 +16,6 @@ mkdir -p "$LOG_DIR"
 SUMMARY=$LOG_DIR/summary.txt
 : > "$SUMMARY"
 
-failed=0
-
 step() {
     local key=$1
     shift
@@ -28,7 +26,6 @@ step() {
         result=pass
     else
         result=FAIL
-        failed=$((failed + 1))
     fi
     printf '%-20s %-4s %6ds\n' "$key" "$result" $((SECONDS - start)) | tee -a "$SUMMARY"
     if [ "$result" = FAIL ]; then
@@ -55,8 +52,11 @@ step build_top        make DESIGN=lcc_top THREADS="$THREADS" routed gds
 
 # ---- Sign-off -----------------------------------------------------------------
 
-step signoff_partition signoff_level lcc_channel
-step signoff_top       signoff_level lcc_top
+# The top reads the partition's views and GDS, not its sign-off results, so
+# the two levels are signed off side by side. The top's run is the longer.
+step signoff_partition signoff_level lcc_channel &
+step signoff_top       signoff_level lcc_top &
+wait
 
 # ---- Own checks ---------------------------------------------------------------
 
@@ -76,5 +76,6 @@ step bench_4state     make DESIGN=lcc_top bench-4state
 step flat_timing      make -j2 THREADS=4 flat-timing
 step clock_tree       make -j4 THREADS=2 clock-tree
 
+failed=$(grep -c '^[a-z_0-9]* *FAIL ' "$SUMMARY")
 echo "$failed failed" | tee -a "$SUMMARY"
 test "$failed" -eq 0
