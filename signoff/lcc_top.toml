@@ -134,7 +134,6 @@ sources.VDD = [
     ["M9", 475.0, 17.0], ["M9", 475.0, 21.0], ["M9", 475.0, 25.0], ["M9", 475.0, 29.0], ["M9", 475.0, 33.0],
     ["M9", 525.0, 17.0], ["M9", 525.0, 21.0], ["M9", 525.0, 25.0], ["M9", 525.0, 29.0], ["M9", 525.0, 33.0],
     ["M9", 575.0, 17.0], ["M9", 575.0, 21.0], ["M9", 575.0, 25.0], ["M9", 575.0, 29.0], ["M9", 575.0, 33.0],
-    ["M9", 625.0, 17.0], ["M9", 625.0, 21.0], ["M9", 625.0, 25.0], ["M9", 625.0, 29.0], ["M9", 625.0, 33.0],
     ["M9", 25.0, 67.0], ["M9", 25.0, 71.0], ["M9", 25.0, 75.0], ["M9", 25.0, 79.0], ["M9", 25.0, 83.0],
     ["M9", 75.0, 67.0], ["M9", 75.0, 71.0], ["M9", 75.0, 75.0], ["M9", 75.0, 79.0], ["M9", 75.0, 83.0],
     ["M9", 125.0, 67.0], ["M9", 125.0, 71.0], ["M9", 125.0, 75.0], ["M9", 125.0, 79.0], ["M9", 125.0, 83.0],
@@ -147,7 +146,6 @@ sources.VDD = [
     ["M9", 475.0, 67.0], ["M9", 475.0, 71.0], ["M9", 475.0, 75.0], ["M9", 475.0, 79.0], ["M9", 475.0, 83.0],
     ["M9", 525.0, 67.0], ["M9", 525.0, 71.0], ["M9", 525.0, 75.0], ["M9", 525.0, 79.0], ["M9", 525.0, 83.0],
     ["M9", 575.0, 67.0], ["M9", 575.0, 71.0], ["M9", 575.0, 75.0], ["M9", 575.0, 79.0], ["M9", 575.0, 83.0],
-    ["M9", 625.0, 67.0], ["M9", 625.0, 71.0], ["M9", 625.0, 75.0], ["M9", 625.0, 79.0], ["M9", 625.0, 83.0],
     ["M9", 25.0, 117.0], ["M9", 25.0, 121.0], ["M9", 25.0, 125.0], ["M9", 25.0, 129.0], ["M9", 25.0, 133.0],
     ["M9", 75.0, 117.0], ["M9", 75.0, 121.0], ["M9", 75.0, 125.0], ["M9", 75.0, 129.0], ["M9", 75.0, 133.0],
     ["M9", 125.0, 117.0], ["M9", 125.0, 121.0], ["M9", 125.0, 125.0], ["M9", 125.0, 129.0], ["M9", 125.0, 133.0],
@@ -160,7 +158,6 @@ sources.VDD = [
     ["M9", 475.0, 117.0], ["M9", 475.0, 121.0], ["M9", 475.0, 125.0], ["M9", 475.0, 129.0], ["M9", 475.0, 133.0],
     ["M9", 525.0, 117.0], ["M9", 525.0, 121.0], ["M9", 525.0, 125.0], ["M9", 525.0, 129.0], ["M9", 525.0, 133.0],
     ["M9", 575.0, 117.0], ["M9", 575.0, 121.0], ["M9", 575.0, 125.0], ["M9", 575.0, 129.0], ["M9", 575.0, 133.0],
-    ["M9", 625.0, 117.0], ["M9", 625.0, 121.0], ["M9", 625.0, 125.0], ["M9", 625.0, 129.0], ["M9", 625.0, 133.0],
     ["M9", 25.0, 167.0], ["M9", 25.0, 171.0], ["M9", 25.0, 175.0], ["M9", 25.0, 179.0], ["M9", 25.0, 183.0],
     ["M9", 75.0, 167.0], ["M9", 75.0, 171.0], ["M9", 75.0, 175.0], ["M9", 75.0, 179.0], ["M9", 75.0, 183.0],
     ["M9", 125.0, 167.0], ["M9", 125.0, 171.0], ["M9", 125.0, 175.0], ["M9", 125.0, 179.0], ["M9", 125.0, 183.0],
@@ -173,7 +170,6 @@ sources.VDD = [
     ["M9", 475.0, 167.0], ["M9", 475.0, 171.0], ["M9", 475.0, 175.0], ["M9", 475.0, 179.0], ["M9", 475.0, 183.0],
     ["M9", 525.0, 167.0], ["M9", 525.0, 171.0], ["M9", 525.0, 175.0], ["M9", 525.0, 179.0], ["M9", 525.0, 183.0],
     ["M9", 575.0, 167.0], ["M9", 575.0, 171.0], ["M9", 575.0, 175.0], ["M9", 575.0, 179.0], ["M9", 575.0, 183.0],
-    ["M9", 625.0, 167.0], ["M9", 625.0, 171.0], ["M9", 625.0, 175.0], ["M9", 625.0, 179.0], ["M9", 625.0, 183.0],
     ["M9", 25.0, 217.0], ["M9", 25.0, 221.0], ["M9", 25.0, 225.0], ["M9", 25.0, 229.0], ["M9", 25.0, 233.0],
     ["M9", 75.0, 217.0], ["M9", 75.0, 221.0], ["M9", 75.0, 225.0], ["M9", 75.0, 229.0], ["M9", 75.0, 233.0],
     ["M9", 125.0, 217.0], ["M9", 125.0, 221.0], ["M9", 125.0, 225.0], ["M9", 125.0, 229.0], ["M9", 125.0, 233.0],
@@ -186,7 +182,6 @@ sources.VDD = [
     ["M9", 475.0, 217.0], ["M9", 475.0, 221.0], ["M9", 475.0, 225.0], ["M9", 475.0, 229.0], ["M9", 475.0, 233.0],
     ["M9", 525.0, 217.0], ["M9", 525.0, 221.0], ["M9", 525.0, 225.0], ["M9", 525.0, 229.0], ["M9", 525.0, 233.0],
     ["M9", 575.0, 217.0], ["M9", 575.0, 221.0], ["M9", 575.0, 225.0], ["M9", 575.0, 229.0], ["M9", 575.0, 233.0],
-    ["M9", 625.0, 217.0], ["M9", 625.0, 221.0], ["M9", 625.0, 225.0], ["M9", 625.0, 229.0], ["M9", 625.0, 233.0],
     ["M9", 25.0, 267.0], ["M9", 25.0, 271.0], ["M9", 25.0, 275.0], ["M9", 25.0, 279.0], ["M9", 25.0, 283.0],
     ["M9", 75.0, 267.0], ["M9", 75.0, 271.0], ["M9", 75.0, 275.0], ["M9", 75.0, 279.0], ["M9", 75.0, 283.0],
     ["M9", 125.0, 267.0], ["M9", 125.0, 271.0], ["M9", 125.0, 275.0], ["M9", 125.0, 279.0], ["M9", 125.0, 283.0],
@@ -199,7 +194,6 @@ sources.VDD = [
     ["M9", 475.0, 267.0], ["M9", 475.0, 271.0], ["M9", 475.0, 275.0], ["M9", 475.0, 279.0], ["M9", 475.0, 283.0],
     ["M9", 525.0, 267.0], ["M9", 525.0, 271.0], ["M9", 525.0, 275.0], ["M9", 525.0, 279.0], ["M9", 525.0, 283.0],
     ["M9", 575.0, 267.0], ["M9", 575.0, 271.0], ["M9", 575.0, 275.0], ["M9", 575.0, 279.0], ["M9", 575.0, 283.0],
-    ["M9", 625.0, 267.0], ["M9", 625.0, 271.0], ["M9", 625.0, 275.0], ["M9", 625.0, 279.0], ["M9", 625.0, 283.0],
     ["M9", 25.0, 317.0], ["M9", 25.0, 321.0], ["M9", 25.0, 325.0], ["M9", 25.0, 329.0], ["M9", 25.0, 333.0],
     ["M9", 75.0, 317.0], ["M9", 75.0, 321.0], ["M9", 75.0, 325.0], ["M9", 75.0, 329.0], ["M9", 75.0, 333.0],
     ["M9", 125.0, 317.0], ["M9", 125.0, 321.0], ["M9", 125.0, 325.0], ["M9", 125.0, 329.0], ["M9", 125.0, 333.0],
@@ -212,7 +206,6 @@ sources.VDD = [
     ["M9", 475.0, 317.0], ["M9", 475.0, 321.0], ["M9", 475.0, 325.0], ["M9", 475.0, 329.0], ["M9", 475.0, 333.0],
     ["M9", 525.0, 317.0], ["M9", 525.0, 321.0], ["M9", 525.0, 325.0], ["M9", 525.0, 329.0], ["M9", 525.0, 333.0],
     ["M9", 575.0, 317.0], ["M9", 575.0, 321.0], ["M9", 575.0, 325.0], ["M9", 575.0, 329.0], ["M9", 575.0, 333.0],
-    ["M9", 625.0, 317.0], ["M9", 625.0, 321.0], ["M9", 625.0, 325.0], ["M9", 625.0, 329.0], ["M9", 625.0, 333.0],
     ["M9", 25.0, 367.0], ["M9", 25.0, 371.0], ["M9", 25.0, 375.0], ["M9", 25.0, 379.0], ["M9", 25.0, 383.0],
     ["M9", 75.0, 367.0], ["M9", 75.0, 371.0], ["M9", 75.0, 375.0], ["M9", 75.0, 379.0], ["M9", 75.0, 383.0],
     ["M9", 125.0, 367.0], ["M9", 125.0, 371.0], ["M9", 125.0, 375.0], ["M9", 125.0, 379.0], ["M9", 125.0, 383.0],
@@ -225,7 +218,6 @@ sources.VDD = [
     ["M9", 475.0, 367.0], ["M9", 475.0, 371.0], ["M9", 475.0, 375.0], ["M9", 475.0, 379.0], ["M9", 475.0, 383.0],
     ["M9", 525.0, 367.0], ["M9", 525.0, 371.0], ["M9", 525.0, 375.0], ["M9", 525.0, 379.0], ["M9", 525.0, 383.0],
     ["M9", 575.0, 367.0], ["M9", 575.0, 371.0], ["M9", 575.0, 375.0], ["M9", 575.0, 379.0], ["M9", 575.0, 383.0],
-    ["M9", 625.0, 367.0], ["M9", 625.0, 371.0], ["M9", 625.0, 375.0], ["M9", 625.0, 379.0], ["M9", 625.0, 383.0],
     ["M9", 25.0, 417.0], ["M9", 25.0, 421.0], ["M9", 25.0, 425.0], ["M9", 25.0, 429.0], ["M9", 25.0, 433.0],
     ["M9", 75.0, 417.0], ["M9", 75.0, 421.0], ["M9", 75.0, 425.0], ["M9", 75.0, 429.0], ["M9", 75.0, 433.0],
     ["M9", 125.0, 417.0], ["M9", 125.0, 421.0], ["M9", 125.0, 425.0], ["M9", 125.0, 429.0], ["M9", 125.0, 433.0],
@@ -238,20 +230,6 @@ sources.VDD = [
     ["M9", 475.0, 417.0], ["M9", 475.0, 421.0], ["M9", 475.0, 425.0], ["M9", 475.0, 429.0], ["M9", 475.0, 433.0],
     ["M9", 525.0, 417.0], ["M9", 525.0, 421.0], ["M9", 525.0, 425.0], ["M9", 525.0, 429.0], ["M9", 525.0, 433.0],
     ["M9", 575.0, 417.0], ["M9", 575.0, 421.0], ["M9", 575.0, 425.0], ["M9", 575.0, 429.0], ["M9", 575.0, 433.0],
-    ["M9", 625.0, 417.0], ["M9", 625.0, 421.0], ["M9", 625.0, 425.0], ["M9", 625.0, 429.0], ["M9", 625.0, 433.0],
-    ["M9", 25.0, 467.0], ["M9", 25.0, 471.0], ["M9", 25.0, 475.0], ["M9", 25.0, 479.0], ["M9", 25.0, 483.0],
-    ["M9", 75.0, 467.0], ["M9", 75.0, 471.0], ["M9", 75.0, 475.0], ["M9", 75.0, 479.0], ["M9", 75.0, 483.0],
-    ["M9", 125.0, 467.0], ["M9", 125.0, 471.0], ["M9", 125.0, 475.0], ["M9", 125.0, 479.0], ["M9", 125.0, 483.0],
-    ["M9", 175.0, 467.0], ["M9", 175.0, 471.0], ["M9", 175.0, 475.0], ["M9", 175.0, 479.0], ["M9", 175.0, 483.0],
-    ["M9", 225.0, 467.0], ["M9", 225.0, 471.0], ["M9", 225.0, 475.0], ["M9", 225.0, 479.0], ["M9", 225.0, 483.0],
-    ["M9", 275.0, 467.0], ["M9", 275.0, 471.0], ["M9", 275.0, 475.0], ["M9", 275.0, 479.0], ["M9", 275.0, 483.0],
-    ["M9", 325.0, 467.0], ["M9", 325.0, 471.0], ["M9", 325.0, 475.0], ["M9", 325.0, 479.0], ["M9", 325.0, 483.0],
-    ["M9", 375.0, 467.0], ["M9", 375.0, 471.0], ["M9", 375.0, 475.0], ["M9", 375.0, 479.0], ["M9", 375.0, 483.0],
-    ["M9", 425.0, 467.0], ["M9", 425.0, 471.0], ["M9", 425.0, 475.0], ["M9", 425.0, 479.0], ["M9", 425.0, 483.0],
-    ["M9", 475.0, 467.0], ["M9", 475.0, 471.0], ["M9", 475.0, 475.0], ["M9", 475.0, 479.0], ["M9", 475.0, 483.0],
-    ["M9", 525.0, 467.0], ["M9", 525.0, 471.0], ["M9", 525.0, 475.0], ["M9", 525.0, 479.0], ["M9", 525.0, 483.0],
-    ["M9", 575.0, 467.0], ["M9", 575.0, 471.0], ["M9", 575.0, 475.0], ["M9", 575.0, 479.0], ["M9", 575.0, 483.0],
-    ["M9", 625.0, 467.0], ["M9", 625.0, 471.0], ["M9", 625.0, 475.0], ["M9", 625.0, 479.0], ["M9", 625.0, 483.0],
 ]
 sources.VSS = [
     ["M9", 50.0, 42.0], ["M9", 50.0, 46.0], ["M9", 50.0, 50.0], ["M9", 50.0, 54.0], ["M9", 50.0, 58.0],
@@ -265,7 +243,6 @@ sources.VSS = [
     ["M9", 450.0, 42.0], ["M9", 450.0, 46.0], ["M9", 450.0, 50.0], ["M9", 450.0, 54.0], ["M9", 450.0, 58.0],
     ["M9", 500.0, 42.0], ["M9", 500.0, 46.0], ["M9", 500.0, 50.0], ["M9", 500.0, 54.0], ["M9", 500.0, 58.0],
     ["M9", 550.0, 42.0], ["M9", 550.0, 46.0], ["M9", 550.0, 50.0], ["M9", 550.0, 54.0], ["M9", 550.0, 58.0],
-    ["M9", 600.0, 42.0], ["M9", 600.0, 46.0], ["M9", 600.0, 50.0], ["M9", 600.0, 54.0], ["M9", 600.0, 58.0],
     ["M9", 50.0, 92.0], ["M9", 50.0, 96.0], ["M9", 50.0, 100.0], ["M9", 50.0, 104.0], ["M9", 50.0, 108.0],
     ["M9", 100.0, 92.0], ["M9", 100.0, 96.0], ["M9", 100.0, 100.0], ["M9", 100.0, 104.0], ["M9", 100.0, 108.0],
     ["M9", 150.0, 92.0], ["M9", 150.0, 96.0], ["M9", 150.0, 100.0], ["M9", 150.0, 104.0], ["M9", 150.0, 108.0],
@@ -277,7 +254,6 @@ sources.VSS = [
     ["M9", 450.0, 92.0], ["M9", 450.0, 96.0], ["M9", 450.0, 100.0], ["M9", 450.0, 104.0], ["M9", 450.0, 108.0],
     ["M9", 500.0, 92.0], ["M9", 500.0, 96.0], ["M9", 500.0, 100.0], ["M9", 500.0, 104.0], ["M9", 500.0, 108.0],
     ["M9", 550.0, 92.0], ["M9", 550.0, 96.0], ["M9", 550.0, 100.0], ["M9", 550.0, 104.0], ["M9", 550.0, 108.0],
-    ["M9", 600.0, 92.0], ["M9", 600.0, 96.0], ["M9", 600.0, 100.0], ["M9", 600.0, 104.0], ["M9", 600.0, 108.0],
     ["M9", 50.0, 142.0], ["M9", 50.0, 146.0], ["M9", 50.0, 150.0], ["M9", 50.0, 154.0], ["M9", 50.0, 158.0],
     ["M9", 100.0, 142.0], ["M9", 100.0, 146.0], ["M9", 100.0, 150.0], ["M9", 100.0, 154.0], ["M9", 100.0, 158.0],
     ["M9", 150.0, 142.0], ["M9", 150.0, 146.0], ["M9", 150.0, 150.0], ["M9", 150.0, 154.0], ["M9", 150.0, 158.0],
@@ -289,7 +265,6 @@ sources.VSS = [
     ["M9", 450.0, 142.0], ["M9", 450.0, 146.0], ["M9", 450.0, 150.0], ["M9", 450.0, 154.0], ["M9", 450.0, 158.0],
     ["M9", 500.0, 142.0], ["M9", 500.0, 146.0], ["M9", 500.0, 150.0], ["M9", 500.0, 154.0], ["M9", 500.0, 158.0],
     ["M9", 550.0, 142.0], ["M9", 550.0, 146.0], ["M9", 550.0, 150.0], ["M9", 550.0, 154.0], ["M9", 550.0, 158.0],
-    ["M9", 600.0, 142.0], ["M9", 600.0, 146.0], ["M9", 600.0, 150.0], ["M9", 600.0, 154.0], ["M9", 600.0, 158.0],
     ["M9", 50.0, 192.0], ["M9", 50.0, 196.0], ["M9", 50.0, 200.0], ["M9", 50.0, 204.0], ["M9", 50.0, 208.0],
     ["M9", 100.0, 192.0], ["M9", 100.0, 196.0], ["M9", 100.0, 200.0], ["M9", 100.0, 204.0], ["M9", 100.0, 208.0],
     ["M9", 150.0, 192.0], ["M9", 150.0, 196.0], ["M9", 150.0, 200.0], ["M9", 150.0, 204.0], ["M9", 150.0, 208.0],
@@ -301,7 +276,6 @@ sources.VSS = [
     ["M9", 450.0, 192.0], ["M9", 450.0, 196.0], ["M9", 450.0, 200.0], ["M9", 450.0, 204.0], ["M9", 450.0, 208.0],
     ["M9", 500.0, 192.0], ["M9", 500.0, 196.0], ["M9", 500.0, 200.0], ["M9", 500.0, 204.0], ["M9", 500.0, 208.0],
     ["M9", 550.0, 192.0], ["M9", 550.0, 196.0], ["M9", 550.0, 200.0], ["M9", 550.0, 204.0], ["M9", 550.0, 208.0],
-    ["M9", 600.0, 192.0], ["M9", 600.0, 196.0], ["M9", 600.0, 200.0], ["M9", 600.0, 204.0], ["M9", 600.0, 208.0],
     ["M9", 50.0, 242.0], ["M9", 50.0, 246.0], ["M9", 50.0, 250.0], ["M9", 50.0, 254.0], ["M9", 50.0, 258.0],
     ["M9", 100.0, 242.0], ["M9", 100.0, 246.0], ["M9", 100.0, 250.0], ["M9", 100.0, 254.0], ["M9", 100.0, 258.0],
     ["M9", 150.0, 242.0], ["M9", 150.0, 246.0], ["M9", 150.0, 250.0], ["M9", 150.0, 254.0], ["M9", 150.0, 258.0],
@@ -313,7 +287,6 @@ sources.VSS = [
     ["M9", 450.0, 242.0], ["M9", 450.0, 246.0], ["M9", 450.0, 250.0], ["M9", 450.0, 254.0], ["M9", 450.0, 258.0],
     ["M9", 500.0, 242.0], ["M9", 500.0, 246.0], ["M9", 500.0, 250.0], ["M9", 500.0, 254.0], ["M9", 500.0, 258.0],
     ["M9", 550.0, 242.0], ["M9", 550.0, 246.0], ["M9", 550.0, 250.0], ["M9", 550.0, 254.0], ["M9", 550.0, 258.0],
-    ["M9", 600.0, 242.0], ["M9", 600.0, 246.0], ["M9", 600.0, 250.0], ["M9", 600.0, 254.0], ["M9", 600.0, 258.0],
     ["M9", 50.0, 292.0], ["M9", 50.0, 296.0], ["M9", 50.0, 300.0], ["M9", 50.0, 304.0], ["M9", 50.0, 308.0],
     ["M9", 100.0, 292.0], ["M9", 100.0, 296.0], ["M9", 100.0, 300.0], ["M9", 100.0, 304.0], ["M9", 100.0, 308.0],
     ["M9", 150.0, 292.0], ["M9", 150.0, 296.0], ["M9", 150.0, 300.0], ["M9", 150.0, 304.0], ["M9", 150.0, 308.0],
@@ -325,7 +298,6 @@ sources.VSS = [
     ["M9", 450.0, 292.0], ["M9", 450.0, 296.0], ["M9", 450.0, 300.0], ["M9", 450.0, 304.0], ["M9", 450.0, 308.0],
     ["M9", 500.0, 292.0], ["M9", 500.0, 296.0], ["M9", 500.0, 300.0], ["M9", 500.0, 304.0], ["M9", 500.0, 308.0],
     ["M9", 550.0, 292.0], ["M9", 550.0, 296.0], ["M9", 550.0, 300.0], ["M9", 550.0, 304.0], ["M9", 550.0, 308.0],
-    ["M9", 600.0, 292.0], ["M9", 600.0, 296.0], ["M9", 600.0, 300.0], ["M9", 600.0, 304.0], ["M9", 600.0, 308.0],
     ["M9", 50.0, 342.0], ["M9", 50.0, 346.0], ["M9", 50.0, 350.0], ["M9", 50.0, 354.0], ["M9", 50.0, 358.0],
     ["M9", 100.0, 342.0], ["M9", 100.0, 346.0], ["M9", 100.0, 350.0], ["M9", 100.0, 354.0], ["M9", 100.0, 358.0],
     ["M9", 150.0, 342.0], ["M9", 150.0, 346.0], ["M9", 150.0, 350.0], ["M9", 150.0, 354.0], ["M9", 150.0, 358.0],
@@ -337,7 +309,6 @@ sources.VSS = [
     ["M9", 450.0, 342.0], ["M9", 450.0, 346.0], ["M9", 450.0, 350.0], ["M9", 450.0, 354.0], ["M9", 450.0, 358.0],
     ["M9", 500.0, 342.0], ["M9", 500.0, 346.0], ["M9", 500.0, 350.0], ["M9", 500.0, 354.0], ["M9", 500.0, 358.0],
     ["M9", 550.0, 342.0], ["M9", 550.0, 346.0], ["M9", 550.0, 350.0], ["M9", 550.0, 354.0], ["M9", 550.0, 358.0],
-    ["M9", 600.0, 342.0], ["M9", 600.0, 346.0], ["M9", 600.0, 350.0], ["M9", 600.0, 354.0], ["M9", 600.0, 358.0],
     ["M9", 50.0, 392.0], ["M9", 50.0, 396.0], ["M9", 50.0, 400.0], ["M9", 50.0, 404.0], ["M9", 50.0, 408.0],
     ["M9", 100.0, 392.0], ["M9", 100.0, 396.0], ["M9", 100.0, 400.0], ["M9", 100.0, 404.0], ["M9", 100.0, 408.0],
     ["M9", 150.0, 392.0], ["M9", 150.0, 396.0], ["M9", 150.0, 400.0], ["M9", 150.0, 404.0], ["M9", 150.0, 408.0],
@@ -349,7 +320,6 @@ sources.VSS = [
     ["M9", 450.0, 392.0], ["M9", 450.0, 396.0], ["M9", 450.0, 400.0], ["M9", 450.0, 404.0], ["M9", 450.0, 408.0],
     ["M9", 500.0, 392.0], ["M9", 500.0, 396.0], ["M9", 500.0, 400.0], ["M9", 500.0, 404.0], ["M9", 500.0, 408.0],
     ["M9", 550.0, 392.0], ["M9", 550.0, 396.0], ["M9", 550.0, 400.0], ["M9", 550.0, 404.0], ["M9", 550.0, 408.0],
-    ["M9", 600.0, 392.0], ["M9", 600.0, 396.0], ["M9", 600.0, 400.0], ["M9", 600.0, 404.0], ["M9", 600.0, 408.0],
     ["M9", 50.0, 442.0], ["M9", 50.0, 446.0], ["M9", 50.0, 450.0], ["M9", 50.0, 454.0], ["M9", 50.0, 458.0],
     ["M9", 100.0, 442.0], ["M9", 100.0, 446.0], ["M9", 100.0, 450.0], ["M9", 100.0, 454.0], ["M9", 100.0, 458.0],
     ["M9", 150.0, 442.0], ["M9", 150.0, 446.0], ["M9", 150.0, 450.0], ["M9", 150.0, 454.0], ["M9", 150.0, 458.0],
@@ -361,5 +331,4 @@ sources.VSS = [
     ["M9", 450.0, 442.0], ["M9", 450.0, 446.0], ["M9", 450.0, 450.0], ["M9", 450.0, 454.0], ["M9", 450.0, 458.0],
     ["M9", 500.0, 442.0], ["M9", 500.0, 446.0], ["M9", 500.0, 450.0], ["M9", 500.0, 454.0], ["M9", 500.0, 458.0],
     ["M9", 550.0, 442.0], ["M9", 550.0, 446.0], ["M9", 550.0, 450.0], ["M9", 550.0, 454.0], ["M9", 550.0, 458.0],
-    ["M9", 600.0, 442.0], ["M9", 600.0, 446.0], ["M9", 600.0, 450.0], ["M9", 600.0, 454.0], ["M9", 600.0, 458.0],
 ]
