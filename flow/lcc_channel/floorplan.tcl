@@ -10,8 +10,11 @@ set sram_height [ord::dbu_to_microns [$sram getHeight]]
 
 # The width is the least at which the top, with edge strips no wider than a
 # channel, comes to its aspect ratio, and the height follows from the core
-# area. The core stands one row in from the north and south edges, so that
-# the outer rails, and the M5 straps that end on them, lie inside the die.
+# area. The width is a multiple of the partition grid, so that every
+# column's origin at the top stays on it and the pins meet the top's M3
+# tracks. The core stands one row in from the north and south edges, so
+# that the outer rails, and the M5 straps that end on them, lie inside the
+# die.
 set channel [snap_down $channel_width_max $partition_grid]
 set spine   [snap_up $spine_height $macro_grid_y]
 
@@ -23,13 +26,13 @@ proc top_strip {width} {
     snap_up [expr {max(0.0, ($aspect_ratio * $top_height - $columns) / 2)}] $partition_grid
 }
 
-# Start a few sites below the width that gives strips exactly as wide as a
-# channel without snapping, and widen site by site.
+# Start a few grid steps below the width that gives strips exactly as wide
+# as a channel without snapping, and widen step by step.
 set linear [expr {($partition_columns + 1) * $channel - $aspect_ratio * (4 * $row_height + $spine)}]
 set exact  [expr {(-$linear + sqrt($linear ** 2 + 8 * $partition_columns * $aspect_ratio * $core_area)) / (2 * $partition_columns)}]
-set core_width [expr {[snap_down $exact $site_width] - 10 * $site_width}]
+set core_width [expr {[snap_down $exact $partition_grid] - 4 * $partition_grid}]
 while {[top_strip $core_width] > $channel} {
-    set core_width [expr {$core_width + $site_width}]
+    set core_width [expr {$core_width + $partition_grid}]
 }
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 set die_height  [expr {$core_height + 2 * $row_height}]

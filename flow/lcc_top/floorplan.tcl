@@ -18,6 +18,10 @@ set partition [[ord::get_db] findMaster $partition_master]
 set partition_width  [ord::dbu_to_microns [$partition getWidth]]
 set partition_height [ord::dbu_to_microns [$partition getHeight]]
 
+if {abs($partition_width - [snap_down $partition_width $partition_grid]) > 1e-6} {
+    error [format "floorplan: the partition's %.3f um width is off the %.3f um grid of its origins" \
+               $partition_width $partition_grid]
+}
 set channel      [snap_down $channel_width_max $partition_grid]
 set spine        [snap_up $spine_height $macro_grid_y]
 set column_pitch [expr {$partition_width + $channel}]
