@@ -34,7 +34,8 @@ and the fast hold figure the top's camera port register
 On the first build with the new mesh (top-r-10) the fast corner's hold read
 -0.8 ps on three other camera port registers, 3.4 ps below the top alone,
 which the routed repair's margins then mended (``runs/top_routed.rst``
-section 10).
+section 10). The difference came from the pick of the port budgets'
+reference register, not from the views (``runs/flat_port_hold.rst``).
 
 ====== ====== ========== ========== ========= =========
 Corner Mode   Setup WNS  Setup TNS  Hold WNS  Hold TNS

@@ -255,10 +255,13 @@ routed with no router violation and read +2.2 ps of setup and +2.6 ps of
 hold one corner a session (``make check-slack``), but flat timing read
 -0.8 ps of hold at the fast corner on three camera port registers
 (``pipe[3].u_cam_pipe.slice[0].data[26]`` the worst), 3.4 ps below the top
-timed alone, while setup read alike. The port budgets count from the
-mean clock arrival of the level's registers, and in flat timing that mean
-includes the partitions' registers; that the mean sits earlier at the fast
-corner there is the likely cause, not measured.
+timed alone, while setup read alike. The cause was measured later on the
+build of run ms-3 (port hold record, section 1). It is not the partitions'
+registers in the mean. The port budgets count from the early arrival of one
+reference register, the one nearest the mean, and the registers within
+0.01 ps of the mean differ by 3 ps in early arrival, so a femtosecond moves
+the pick and every port end's hold with it. On the ms-3 build flat timing
+and the top alone picked the same register and agreed to 0.000 ps.
 
 For top-r-11 the top's routed repair keeps a hold margin of 9 ps and a
 setup margin of 7 ps (5 and 8 ps in the partition), and pads a port end
