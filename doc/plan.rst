@@ -347,25 +347,27 @@ H around a spine of height s, with a channel of width c between columns and
 an edge strip of width e at each side. It is 1.3:1 when
 3W + 2c + 2e = 1.3 (2H + s). With e = c = 11.664 µm, s = 51.84 µm and
 H = 38,056 / W + 0.54 µm (the core stands one row in from the north and
-south edges), W is 185.4 µm. The floorplan script starts ten sites below
-that width and widens the partition site by site until the top's edge
-strips, snapped as the top snaps them, are no wider than a channel. The
-outline is 185.49 x 205.74 µm, 38,162 µm² of die against the goal of
-38,600 µm², and the top then has strips of exactly one channel. The aspect
+south edges), W is 185.4 µm. The partition's width must be a multiple of
+0.432 µm, the grid of the partition origins at the top, so that the pins of
+every column meet the top's M3 tracks. The floorplan script starts a few
+grid steps below 185.4 µm and widens the partition step by step until the
+top's edge strips, snapped as the top snaps them, are no wider than a
+channel. The outline is 185.76 x 205.47 µm, 38,168 µm² of die against the
+goal of 38,600 µm², and the top's strips are 10.8 µm. The aspect
 ratio, the channel and the spine are settings shared by both levels, so a
 change to any of them or to the cell area moves both outlines together.
 
-The width is 11.7 µm more than a row of eight ring macros with 5 µm pin
+The width is 12 µm more than a row of eight ring macros with 5 µm pin
 channels (173.8 µm). Two uses of that width were placed and routed, spread
-columns with pin channels of 6.45 µm and packed columns with 5 µm channels
-and a free strip of 11.4 x 84 µm east of the rows for feeder logic. The
-spread columns are kept (section 6.3).
+columns with wider pin channels and packed columns with 5 µm channels and a
+free strip of about 11.5 x 84 µm east of the rows for feeder logic. The
+spread columns are kept (section 6.3), with pin channels of 6.5 µm.
 
 The arrangement, described for R0 with the spine along the south edge, is as
 follows.
 
 - The sixteen ring macros stand in two rows of eight along the north edge,
-  all R0, with their pins on the left edge facing a 6.45 µm channel.
+  all R0, with their pins on the left edge facing a 6.5 µm channel.
 - The feeder lies directly under the macro rows, the lanes and the reduction
   in the middle, and the score unit and search control toward the south.
 - The four display macros stand two on each side of the lane area, the west
@@ -412,22 +414,22 @@ Instance       Row          Column       Orientation
 The ring and scan order (channel 0 to 5) then runs from one neighbour to the
 next. The die size follows from the partitions (section 6.1):
 
-- height 2 x 205.74 + 51.84 µm of spine = 463.32 µm,
-- width 3 x 185.49 + 2 x 11.664 µm of channel + 2 x 11.664 µm of edge strip
-  = 603.13 µm,
-- aspect ratio 603.13 / 463.32 = 1.302, and 279,440 µm² of die against the
+- height 2 x 205.47 + 51.84 µm of spine = 462.78 µm,
+- width 3 x 185.76 + 2 x 11.664 µm of channel + 2 x 10.8 µm of edge strip
+  = 602.21 µm,
+- aspect ratio 602.21 / 462.78 = 1.301, and 278,690 µm² of die against the
   goal of 284,000 µm².
 
 The spine height is set by the keep-out (45 µm) with a margin above and
 below, snapped to the macro grid. The edge strips at the west and east ends
-are as wide as a channel, and hold the camera and readback port registers
-and their buffers. An earlier outline (runs part-r-7 and top-r-11) had a
+are no wider than a channel, and hold the camera and readback port
+registers and their buffers. An earlier outline (runs part-r-7 and top-r-11) had a
 partition of 174.1 x 219.2 µm, whose height forced strips of 46.2 µm to
 reach 1.3:1 (638.1 x 490.3 µm). Those strips held no logic, and about
 46,000 µm² of filler.
 
 The 30,000 cells of the top, estimated at 4,200 µm², fill about 9% of the
-spine, the channels and the edge strips (48,400 µm² outside the partitions
+spine, the channels and the edge strips (47,700 µm² outside the partitions
 and the keep-out), which leaves room for the stream pipes and repeaters. Channels
 between columns are at most 12 µm wide.
 
@@ -455,7 +457,8 @@ the lower channels.
 ----------------
 
 The two uses of the partition's spare width were built through routing from
-the same netlist (runs part-r-8 and part-r-9 in the run table). The feeder
+the same netlist (runs part-r-8 and part-r-9 in the run table), at a width
+of 185.49 µm, before the width was held to the 0.432 µm grid. The feeder
 figures are the worst slack from a ring macro to a lane operand register at
 the slow corner, and the overflow counts the global router's gcell edges over
 capacity before and after the repair at global route. The figures are listed
@@ -490,26 +493,28 @@ spread columns are kept for the better slack from the clock tree on.
 The feeder path runs in one cycle from the macro clock to the lane operand
 register, bank and flip select included. The plan's first budget gave it
 175 ps of select logic and 115 ps of repeated wire over about 195 µm, and
-left 96 ps. The built path has seven stages of select logic and a short
+left 96 ps. The built path has six stages of select logic and a short
 wire, because the select tree is placed between the macros and the lanes.
-Its figures at the slow corner, from the worst feeder path of run part-r-8
+Its figures at the slow corner, from the worst feeder path of run part-r-10
 (routed, sign-off's extraction), are given in the following table.
 
 ============================================================ ==========
 Item                                                         ps
 ============================================================ ==========
 Macro clock to read data, 218 ps typical with 10% derate     240
-Select and flip, six AO32, AO222 and OR3 stages and a buffer 358
-Wire, all stages together                                    31
-Setup of the scan flip-flop (SDFHx1)                         16
+Select and flip, four AO32, an AO222 and an OR3 stage        373
+Wire, all stages together                                    14
+Setup of the scan flip-flop (SDFHx1)                         17
 Setup uncertainty                                            21
-Capture clock earlier than the macro's, less reconvergence   14
-Total                                                        680
-Left of the 709 ps period                                    29
+Capture clock earlier than the macro's, less reconvergence   8
+Total                                                        673
+Left of the 709 ps period                                    35
 ============================================================ ==========
 
-The budget for the select logic is therefore 360 ps, and the wire about
-30 ps, with the macro clock taken within 30 ps of the capture register's.
+The select logic is therefore budgeted at 380 ps and its wire at 20 ps,
+with the macro clock within 15 ps of the capture register's. On the packed
+and spread trial floorplans (section 6.3) the same path spent 358 ps in
+logic and 31 ps in wire, with a repeater on the far macro's read data.
 The macro figure rests on a typical-only view and is an estimate. The macro
 clock pins may be clocked up to 50 ps early (section 6.1), which adds margin
 to the read path and to the macro's 50 ps hold requirement on its inputs.
