@@ -158,6 +158,38 @@ foreach net_name {VDD VSS} {
 }
 puts "grid: $removed supply shapes below M6 removed from the partitions"
 
+# A strap that started inside a partition went whole, and left its vias to
+# M6 outside the partition with a bare M5 pad, which breaks the M5 rules.
+# Those vias go too.
+set orphans 0
+foreach net_name {VDD VSS} {
+    set m5_boxes {}
+    set m5_vias  {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                if {[[$sbox getTechLayer] getName] eq "M5"} {
+                    lappend m5_boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                }
+                continue
+            }
+            set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+            if {[[$via getBottomLayer] getName] eq "M5"} { lappend m5_vias $sbox }
+        }
+    }
+    foreach sbox $m5_vias {
+        lassign [$sbox getViaXY] x y
+        set held 0
+        foreach box [concat $m5_boxes [dict get $supply_pins $net_name]] {
+            if {[inside $x $y $box]} { set held 1; break }
+        }
+        if {$held} continue
+        odb::dbSBox_destroy $sbox
+        incr orphans
+    }
+}
+puts "grid: $orphans vias without an M5 shape under them removed"
+
 # ---- Bump pins --------------------------------------------------------------
 
 # The grid generator leaves pins where the straps meet the die edge. They are
