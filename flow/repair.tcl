@@ -32,6 +32,11 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
+# Setup repair can remove a buffer that placement had put on an input port
+# and that served as its port buffer. Those ports get one again. Outputs are
+# left out, since the command buffers every output once more.
+buffer_ports -inputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
