@@ -5,10 +5,11 @@
 include = "signoff/lcc_channel.limits.toml"
 design  = "designs/lcc_channel.json"
 
-# The workload run on six partition netlists takes about 18 minutes of gate
-# simulation alone, close to the 20-minute limit, and timed out while other
-# runs shared the machine.
-patience = 2
+# The workload run on six partition netlists takes 20 to 36 minutes of gate
+# simulation (1,200 to 1,340 s of CPU in run ms-3). With the top signed off
+# beside it, three of its runs gave no verdict within the 20 minutes that a
+# patience of 2 allows.
+patience = 3
 
 [files]
 synth = "build/flow/lcc_channel/synth/synth.v"

@@ -6,8 +6,9 @@ include = "signoff/lcc_top.limits.toml"
 design  = "design.json"
 
 # The top's gate simulation and mutant runs hold six partition netlists, and
-# a run may share the machine with a landing run.
-patience = 2
+# the top is signed off beside the partition, and at times beside a landing
+# run.
+patience = 3
 
 [files]
 synth = "build/flow/lcc_top/synth/synth.v"
