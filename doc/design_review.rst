@@ -143,3 +143,35 @@ S4   The asynchronous reset assertion      high     ``reset_sync`` ends in two p
      core could load a half-reset bundle            (interface 1).                   ``reset_sweep``, and the
      and run with a mixed configuration.                                             sign-off crossings check
 ==== ===================================== ======== ================================ ========================
+
+3. Review of the outline change
+===============================
+
+The outline was reviewed again when the die-area goals were set, with the
+partition sized from the top's aspect (specification 6.1 to 6.3). The
+findings are given in the following table.
+
+==== ===================================== ======== ================================ ========================
+ID   Failing case                          Severity Fix                              Covered by
+==== ===================================== ======== ================================ ========================
+O1   The partition's goal (38,600 µm²)     medium   The top's goal is checked        Runs part-r-10 and
+     and the top's (284,000 µm²) were               against six partitions at their  top-r-12, with the die
+     derived apart, so a partition that             full goal: 6 x 38,600 µm² and    area checks of both
+     grew within its own goal could                 the 49,700 µm² of spine,         levels and sign-off's
+     leave the top no room.                         channels and strips give         die_area_um2 goals
+                                                    281,300 µm², under 284,000. The
+                                                    built partition uses 38,168 µm².
+
+O2   Spreading the ring columns over the   low      Both arrangements were placed    Runs part-r-8 and
+     wider outline takes the spare width            and routed. The spread columns   part-r-9 (specification
+     as pin channels, about 950 µm² that            lost 16 ps of placed feeder      6.3)
+     packed columns would leave to the              slack but gained it back once
+     feeder's logic.                                the clock tree was built, and
+                                                    are kept.
+
+O3   The feeder budget predated the build. medium   The budget is derived again      Run part-r-10 (feeder
+     It gave 115 ps to repeated wire and            from the routed path: 373 ps     path, specification 7.1)
+     175 ps to select logic, where the              of select logic, 14 ps of wire,
+     built path spends 14 ps on wire and            35 ps left.
+     373 ps on six stages of select.
+==== ===================================== ======== ================================ ========================

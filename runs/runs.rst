@@ -26,39 +26,46 @@ last detailed route. Cell area leaves out the twenty SRAM macros
 
 Every run that decided something is listed in the following table.
 
-======== ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
-Run      Netlist        Stage       WNS ps  TNS ps  Hold ps Overflow  DRC       Cell µm²   SLVT   Record
-======== ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
-grid-1   placeholder    grid        not run not run not run not run   not run   6,104      n/a    ``grid_straps.rst``
-vt-1     partition RTL  detail      +8.2    0       -9.9    not run   not run   13,056     25.3%  ``slvt_share.rst``
-vt-2     partition RTL  detail      +10.1   0       -9.9    not run   not run   13,113     21.2%  ``slvt_share.rst``
-legal-1  partition RTL  legalized   +3.1    0       not run not run   not run   12,993     21.2%  ``partition_placed.rst``
-place-1  partition RTL  detail      +8.2    0       -8.0    not run   not run   12,993     21.2%  ``partition_placed.rst``
-place-2  RTL fcbcfdd    detail      +16.1   0       -10.1   not run   not run   13,472     14.9%  ``partition_placed.rst``
-check-1  partition RTL  detail      n/a     n/a     n/a     n/a       n/a       n/a        n/a    ``check_floorplan_fail.rst``
-top-1    top RTL        detail      -244.3  -634929 not run not run   not run   not run    2.5%   ``top_scan_ports.rst``
-top-2    top RTL        detail      +22.7   0       +2.1    not run   not run   not run    2.4%   ``top_scan_ports.rst``
-top-3    top RTL        detail      +19.8   0       +34.3   0         not run   3,615      9.3%   ``top_outline.rst``
-part-r-1 RTL 9b70afa    routed      +17.1 s 0       +7.7 s  0         0         13,290     n/a    ``partition_routed.rst``
-part-r-2 RTL 9b70afa    routed      +14.7 s 0       +8.1 s  0         0         n/a        n/a    ``partition_routed.rst``
-part-r-3 RTL 115713a    routed      n/a     n/a     n/a     0         1         n/a        n/a    ``partition_routed.rst``
-part-r-4 RTL 115713a    routed      +8.9 s  0       +7.5 s  0         0         12,031     18.0%  ``partition_routed.rst``
-part-r-5 RTL d09956b    routed      +15.1 s 0       +8.1 s  0         0         12,062     21.2%  ``partition_routed.rst``
-top-r-1  top RTL        routed      n/a     n/a     n/a     0         525 pins  n/a        n/a    ``top_routed.rst``
-top-r-2  top RTL        routed      n/a     n/a     n/a     0         1,062     n/a        n/a    ``top_routed.rst``
-top-r-3  top RTL        routed      n/a     n/a     n/a     0         1         n/a        n/a    ``top_routed.rst``
-top-r-4  top RTL        routed      -45.2   n/a     +4.1    0         0         n/a        n/a    ``top_routed.rst``
-top-r-5  top RTL        routed      -0.2 s  -0.2 s  +6.1 s  0         0         n/a        n/a    ``top_routed.rst``
-top-r-6  RTL d09956b    routed      -7.5    n/a     -1.5    0         0         n/a        n/a    ``top_routed.rst``
-top-r-7  RTL d09956b    routed      -1.2 s  -1.5 s  -2.8 s  0         0         4,510      7.6%   ``top_routed.rst``
-top-r-7e RTL d09956b    routed      -0.3 s  -0.3 s  +0.2 s  0         0         n/a        n/a    ``top_routed.rst``
-part-r-6 RTL abd6233    routed      +15.1 s 0       +8.1 s  0         0         11,998     21.2%  ``partition_routed.rst``
-top-r-8  RTL abd6233    routed      -4.1 s  -15.1 s -0.9 s  0         0         n/a        11.2%  ``top_routed.rst``
-part-r-7 RTL abd6233    routed      +12.9 s 0       +8.1 s  0         0         11,924     12.6%  ``partition_routed.rst``
-top-r-9  RTL abd6233    routed      +8.4 s  0       +9.1 s  0         0         n/a        8.7%   ``top_routed.rst``
-top-r-10 RTL abd6233    routed      +2.2    0       +2.6    0         0         n/a        8.0%   ``top_routed.rst``
-top-r-11 RTL abd6233    routed      +2.2 s  0       +3.4 s  0         0         n/a        8.0%   ``top_routed.rst``
-======== ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
+========= ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
+Run       Netlist        Stage       WNS ps  TNS ps  Hold ps Overflow  DRC       Cell µm²   SLVT   Record
+========= ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
+grid-1    placeholder    grid        not run not run not run not run   not run   6,104      n/a    ``grid_straps.rst``
+vt-1      partition RTL  detail      +8.2    0       -9.9    not run   not run   13,056     25.3%  ``slvt_share.rst``
+vt-2      partition RTL  detail      +10.1   0       -9.9    not run   not run   13,113     21.2%  ``slvt_share.rst``
+legal-1   partition RTL  legalized   +3.1    0       not run not run   not run   12,993     21.2%  ``partition_placed.rst``
+place-1   partition RTL  detail      +8.2    0       -8.0    not run   not run   12,993     21.2%  ``partition_placed.rst``
+place-2   RTL fcbcfdd    detail      +16.1   0       -10.1   not run   not run   13,472     14.9%  ``partition_placed.rst``
+check-1   partition RTL  detail      n/a     n/a     n/a     n/a       n/a       n/a        n/a    ``check_floorplan_fail.rst``
+top-1     top RTL        detail      -244.3  -634929 not run not run   not run   not run    2.5%   ``top_scan_ports.rst``
+top-2     top RTL        detail      +22.7   0       +2.1    not run   not run   not run    2.4%   ``top_scan_ports.rst``
+top-3     top RTL        detail      +19.8   0       +34.3   0         not run   3,615      9.3%   ``top_outline.rst``
+part-r-1  RTL 9b70afa    routed      +17.1 s 0       +7.7 s  0         0         13,290     n/a    ``partition_routed.rst``
+part-r-2  RTL 9b70afa    routed      +14.7 s 0       +8.1 s  0         0         n/a        n/a    ``partition_routed.rst``
+part-r-3  RTL 115713a    routed      n/a     n/a     n/a     0         1         n/a        n/a    ``partition_routed.rst``
+part-r-4  RTL 115713a    routed      +8.9 s  0       +7.5 s  0         0         12,031     18.0%  ``partition_routed.rst``
+part-r-5  RTL d09956b    routed      +15.1 s 0       +8.1 s  0         0         12,062     21.2%  ``partition_routed.rst``
+top-r-1   top RTL        routed      n/a     n/a     n/a     0         525 pins  n/a        n/a    ``top_routed.rst``
+top-r-2   top RTL        routed      n/a     n/a     n/a     0         1,062     n/a        n/a    ``top_routed.rst``
+top-r-3   top RTL        routed      n/a     n/a     n/a     0         1         n/a        n/a    ``top_routed.rst``
+top-r-4   top RTL        routed      -45.2   n/a     +4.1    0         0         n/a        n/a    ``top_routed.rst``
+top-r-5   top RTL        routed      -0.2 s  -0.2 s  +6.1 s  0         0         n/a        n/a    ``top_routed.rst``
+top-r-6   RTL d09956b    routed      -7.5    n/a     -1.5    0         0         n/a        n/a    ``top_routed.rst``
+top-r-7   RTL d09956b    routed      -1.2 s  -1.5 s  -2.8 s  0         0         4,510      7.6%   ``top_routed.rst``
+top-r-7e  RTL d09956b    routed      -0.3 s  -0.3 s  +0.2 s  0         0         n/a        n/a    ``top_routed.rst``
+part-r-6  RTL abd6233    routed      +15.1 s 0       +8.1 s  0         0         11,998     21.2%  ``partition_routed.rst``
+top-r-8   RTL abd6233    routed      -4.1 s  -15.1 s -0.9 s  0         0         n/a        11.2%  ``top_routed.rst``
+part-r-7  RTL abd6233    routed      +12.9 s 0       +8.1 s  0         0         11,924     12.6%  ``partition_routed.rst``
+top-r-9   RTL abd6233    routed      +8.4 s  0       +9.1 s  0         0         n/a        8.7%   ``top_routed.rst``
+top-r-10  RTL abd6233    routed      +2.2    0       +2.6    0         0         n/a        8.0%   ``top_routed.rst``
+top-r-11  RTL abd6233    routed      +2.2 s  0       +3.4 s  0         0         n/a        8.0%   ``top_routed.rst``
+part-r-8  RTL abd6233    routed      +9.9    0       +8.5    0         0         n/a        n/a    ``outline_reshape.rst``
+part-r-9  RTL abd6233    routed      +8.1    0       +9.9    0         0         n/a        n/a    ``outline_reshape.rst``
+part-r-10 RTL abd6233    routed      +8.0    0       +9.6    0         0         n/a        n/a    ``outline_reshape.rst``
+top-r-12  RTL abd6233    route       n/a     n/a     n/a     n/a       1,868     n/a        n/a    ``outline_reshape.rst``
+top-r-13  RTL abd6233    route       n/a     n/a     n/a     0         1         n/a        n/a    ``outline_reshape.rst``
+top-r-14  RTL abd6233    routed      +12.3   0       +10.6   0         0         n/a        11.8%  ``outline_reshape.rst``
+top-r-15  RTL abd6233    routed      +11.7   0       +9.9    0         0         n/a        n/a    ``outline_reshape.rst``
+========= ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
 
 The placeholder netlist had the partition's ports, its twenty macros and
 about 40,000 cells of registered logic. It served to bring up the flow while
@@ -85,6 +92,17 @@ margins rerun on the routed database of top-r-7, and part-r-6 and top-r-8
 the build of both levels that make signoff run ms-1 signed off
 (``signoff_runs.rst``), which took 19 min for both levels at 8 threads on a
 shared machine.
+
+Runs part-r-8 to part-r-10 and top-r-12 to top-r-14 are both levels on the
+outline sized from the top's aspect (``outline_reshape.rst``). Runs part-r-8
+(spread ring columns) and part-r-9 (packed) are trials at a width of
+185.49 µm. Run
+top-r-12 stalled in detailed routing on that width, which was off the grid
+of the top's column origins, and was stopped, and top-r-13 stopped with one
+violation at a bare supply via. Run top-r-14 failed sign-off on an input
+port whose buffer setup repair had removed, and part-r-10 with top-r-15
+are the closure builds (the partition's DEF is the same in both builds),
+their slack read one corner a session.
 
 Runs top-r-10 and top-r-11 are the top with the partition's supply pins in
 pieces and the five-strap mesh, the second with the routed repair's wider
