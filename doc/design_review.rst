@@ -155,7 +155,7 @@ findings are given in the following table.
 ID   Failing case                          Severity Fix                              Covered by
 ==== ===================================== ======== ================================ ========================
 O1   The partition's goal (38,600 µm²)     medium   The top's goal is checked        Runs part-r-10 and
-     and the top's (284,000 µm²) were               against six partitions at their  top-r-12, with the die
+     and the top's (284,000 µm²) were               against six partitions at their  top-r-15, with the die
      derived apart, so a partition that             full goal: 6 x 38,600 µm² and    area checks of both
      grew within its own goal could                 the 49,700 µm² of spine,         levels and sign-off's
      leave the top no room.                         channels and strips give         die_area_um2 goals
