@@ -1,0 +1,199 @@
+# ----------------------------------------------------------------------------
+# partition.tcl  Gate patch placed and routed on the frozen partition
+# ----------------------------------------------------------------------------
+
+set corners {slow fast}
+source flow/load.tcl
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_constraints
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_layer_min-$top_layer -clock $clock_layer_min-$top_layer
+set_global_routing_layer_adjustment $route_layer_min-$top_layer $route_adjustment
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ---- Names ------------------------------------------------------------------
+
+# The patch names objects as the written netlist does, without the escapes
+# that the database keeps in some names.
+proc plain {name} { string map {\\ ""} $name }
+
+foreach inst [$block getInsts] { set inst_of([plain [$inst getName]]) $inst }
+foreach net  [$block getNets]  { set net_of([plain [$net getName]]) $net }
+
+proc find_inst {name} {
+    if {![info exists ::inst_of($name)]} { error "eco: no instance $name in the database" }
+    return $::inst_of($name)
+}
+
+proc find_net {name} {
+    if {![info exists ::net_of($name)]} { error "eco: no net $name in the database" }
+    return $::net_of($name)
+}
+
+proc find_iterm {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { error "eco: [$inst getName] has no pin $pin" }
+    return $iterm
+}
+
+# ---- Fill -------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# ---- Patch ------------------------------------------------------------------
+
+set touched [dict create]
+set added {}
+set removed 0
+set file [open $::env(ECO_PATCH)]
+foreach line [split [read $file] \n] {
+    if {$line eq ""} continue
+    lassign $line verb first second third
+    switch -- $verb {
+        add {
+            set master [$db findMaster $second]
+            if {$master eq "NULL" || $master eq ""} { error "eco: no master $second" }
+            set inst [odb::dbInst_create $block $master $first]
+            set inst_of($first) $inst
+            lappend added $inst
+        }
+        net {
+            set net_of($first) [odb::dbNet_create $block $first]
+        }
+        connect {
+            set net [find_net $third]
+            [find_iterm [find_inst $first] $second] connect $net
+            dict set touched $third $net
+        }
+        move {
+            set iterm [find_iterm [find_inst $first] $second]
+            set old [$iterm getNet]
+            if {$old ne "NULL" && $old ne ""} { dict set touched [plain [$old getName]] $old }
+            $iterm disconnect
+            set net [find_net $third]
+            $iterm connect $net
+            dict set touched $third $net
+        }
+        remove {
+            set inst [find_inst $first]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && $net ne ""} { dict set touched [plain [$net getName]] $net }
+            }
+            odb::dbInst_destroy $inst
+            unset inst_of($first)
+            incr removed
+        }
+        default { error "eco: cannot read the patch line '$line'" }
+    }
+}
+close $file
+puts "eco: [llength $added] cells added, $removed cells removed, [dict size $touched] nets touched"
+
+# A net left with no pin at all is dropped, with its wires.
+foreach name [dict keys $touched] {
+    set net [dict get $touched $name]
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+    }
+}
+
+# ---- Placement --------------------------------------------------------------
+
+# Each new cell starts at the mean of the placed pins on its nets, and a cell
+# that meets only new cells at the mean of those. Legalizing then moves only
+# the new cells, because every other cell is LOCKED around it.
+proc pin_mean {inst} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq "" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst || ![$other_inst isPlaced]} continue
+            lassign [$other_inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} { return {} }
+    list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+    foreach inst $added {
+        if {[$inst isPlaced]} continue
+        set place [pin_mean $inst]
+        if {$place eq ""} continue
+        $inst setLocation {*}$place
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach inst $added {
+    if {![$inst isPlaced]} { error "eco: no placed neighbour for [$inst getName]" }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+foreach inst $added {
+    lassign [$inst getLocation] x y
+    puts [format "eco: %s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# ---- Routing ----------------------------------------------------------------
+
+# Every net whose pins changed loses its wires and is routed again from new
+# guides.
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: wires of $destroyed nets destroyed"
+global_route -end_incremental
+
+run_hook route
+for {set call 1} {$call <= $route_calls} {incr call} {
+    detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $route_layer_min \
+        -top_routing_layer $top_layer -verbose 1
+    set drc_count [drt::detailed_route_num_drvs]
+    puts "eco: route call $call left $drc_count violations"
+    if {$drc_count == 0} break
+}
+
+set antenna_count [check_antennas -report_file $build/route_antenna.rpt]
+if {$antenna_count > 0} { error "eco: $antenna_count antenna violations" }
+
+save_stage
+if {$drc_count > 0} { error "eco: $drc_count violations are left" }
+
+# ---- Reports ----------------------------------------------------------------
+
+source flow/extract.tcl
+extract_routed $build/route.spef
+puts "eco: slack on extracted wires"
+report_corner_slack
+report_design_area
