@@ -130,8 +130,11 @@ eco-partition: $(ECO_BUILD)/final.odb
 # ---- Views ------------------------------------------------------------------
 
 # One session a corner, each from constraints without driving cells, as the
-# frozen partition's views are written.
-ECO_HANDOFF := $(ECO_BUILD)/handoff
+# frozen partition's views are written. The corner lists are set here, since
+# this file is read before the Makefile sets its own.
+ECO_HANDOFF       := $(ECO_BUILD)/handoff
+ECO_VIEW_CORNERS  := slow typical fast
+ECO_SLACK_CORNERS := slow fast
 
 $(ECO_HANDOFF)/$(ECO_DESIGN)_%.lib: $(ECO_BUILD)/final.odb flow/handoff.tcl $(wildcard $(FLOW_HOOKS)/handoff.tcl)
 	@mkdir -p $(@D)
@@ -141,7 +144,7 @@ $(ECO_HANDOFF)/$(ECO_DESIGN)_%.lib: $(ECO_BUILD)/final.odb flow/handoff.tcl $(wi
 $(ECO_HANDOFF)/$(ECO_DESIGN).lef $(ECO_HANDOFF)/$(ECO_DESIGN).v $(ECO_HANDOFF)/$(ECO_DESIGN).spef \
     $(ECO_HANDOFF)/$(ECO_DESIGN).sdc: $(ECO_HANDOFF)/$(ECO_DESIGN)_slow.lib
 
-eco-handoff: $(foreach corner,$(VIEW_CORNERS),$(ECO_HANDOFF)/$(ECO_DESIGN)_$(corner).lib) \
+eco-handoff: $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_HANDOFF)/$(ECO_DESIGN)_$(corner).lib) \
              $(foreach view,lef v spef sdc,$(ECO_HANDOFF)/$(ECO_DESIGN).$(view))
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.tcl flow/gds.py
@@ -165,8 +168,8 @@ $(ECO_BUILD)/slack_%.txt: $(ECO_BUILD)/final.odb $(call ECO_SPEF,final) flow/sla
 	    || (tail -20 $(ECO_BUILD)/slack_$*.log; exit 1)
 	mv $@.new $@
 
-eco-slack: $(foreach corner,$(PORT_CORNERS),$(ECO_BUILD)/slack_$(corner).txt $(ECO_FLOW)/slack_$(corner).txt)
-	@for corner in $(PORT_CORNERS); do \
+eco-slack: $(foreach corner,$(ECO_SLACK_CORNERS),$(ECO_BUILD)/slack_$(corner).txt $(ECO_FLOW)/slack_$(corner).txt)
+	@for corner in $(ECO_SLACK_CORNERS); do \
 	    echo "frozen, $$corner:"; cat $(ECO_FLOW)/slack_$$corner.txt; \
 	    echo "ECO, $$corner:"; cat $(ECO_BUILD)/slack_$$corner.txt; \
 	done
