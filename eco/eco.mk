@@ -174,8 +174,7 @@ eco-slack: $(foreach corner,$(ECO_SLACK_CORNERS),$(ECO_BUILD)/slack_$(corner).tx
 	    echo "ECO, $$corner:"; cat $(ECO_BUILD)/slack_$$corner.txt; \
 	done
 
-# The copy's own equivalence target proves the ECO netlist against the
-# patched RTL, with the hints of the patched synthesis.
-eco-equiv: $(ECO_BUILD)/final.odb $(ECO_SYNTH)
-	cp $(ECO_BUILD)/final.v $(ECO_SRC)/build/flow/$(ECO_DESIGN)/final.v
-	$(MAKE) -C $(ECO_SRC) DESIGN=$(ECO_DESIGN) EQUIV_THREADS=$(ECO_THREADS) equiv
+# Equivalence with the patched RTL, in two steps
+eco-equiv: eco-equiv-synth eco-equiv-gates
+
+include tools/eco_equiv.mk
