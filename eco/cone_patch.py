@@ -12,7 +12,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
 from netlist import (CheckError, Graph, Netlist, flow_settings, liberty_expression,  # noqa: E402
                      pin_directions, read_lefs, read_liberty_cells, run_check)
 
-WIDTH = 2048
+# Patterns per simulation. At 2,048 two nets that differ in a few states in
+# 10,000 read as equal, and the patch took one of them.
+WIDTH = 1 << 16
 MASK = (1 << WIDTH) - 1
 
 # Inputs held by case analysis in functional mode
@@ -195,10 +197,21 @@ def main():
     if not changed:
         raise CheckError("no register input differs between the netlists")
 
-    # An input whose new cone reads no register or port beyond those of its
-    # start cone differs only where the RTL leaves the value free, such as
-    # the data of a register whose clock gate is closed. Its start logic
-    # still implements the RTL, so it is kept.
+    # A register input that differs only while its clock gate is closed is
+    # never loaded there, so its start logic still implements the RTL and is
+    # kept. The sources that a patched input gains are listed, because the
+    # constraints time the paths from them.
+    def gate_enable(instance):
+        net = graphs["new"].net(instance, "CLK")
+        driver = graphs["new"].drivers.get(net)
+        if not driver or driver[0] == "PORT" or not new.is_state(driver[0]):
+            return None
+        gate = driver[0]
+        pins = graphs["new"].module.instances[gate][1]
+        if "ENA" not in pins or "SE" not in pins:
+            return None
+        return new.net(pins["ENA"]) | new.net(pins["SE"])
+
     def support(graph, signatures, net):
         found, seen, stack = set(), set(), [net]
         while stack:
@@ -221,11 +234,13 @@ def main():
     gained_by = {}
     for entry in list(changed):
         instance, pin, new_net, start_net = entry
-        gained = support(graphs["new"], new, new_net) - support(graphs["start"], start, start_net)
-        if not gained:
+        enable = gate_enable(instance) if pin == "D" else None
+        if enable is not None and (new.net(new_net) ^ start.net(start_net)) & enable == 0:
             changed.remove(entry)
             kept.append(entry)
-        gained_by[(instance, pin)] = gained
+            continue
+        gained_by[(instance, pin)] = (support(graphs["new"], new, new_net)
+                                      - support(graphs["start"], start, start_net))
     if not changed:
         raise CheckError("every register input that differs reads only its start cone")
 
@@ -322,7 +337,7 @@ def main():
 
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print(f"cone patch: {len(ends)} ends compared, {len(changed) + len(kept)} differ, "
-          f"{len(kept)} of them only within their start cone, which is kept")
+          f"{len(kept)} of them only while their clock gate is closed, which are kept")
     print(f"cone patch: {len(changed)} ends patched:")
     for instance, pin, _, _ in changed:
         groups = sorted({re.sub(r"\[\d+\].*$|\$.*$", "", name) for name in gained_by[(instance, pin)]})
