@@ -24,7 +24,7 @@ gds   = "build/eco/lcc_channel/final.gds"
 start  = "build/flow/lcc_channel/final.def"
 keep   = ["outline", "pins", "pin_order", "ports", "placement"]
 layers = ["M6", "M7", "M8", "M9"]
-except = ["_104398_", "_092786_", "rebuffer3962", "_093574_", "_092787_", "_085193_", "_085190_", "_085189_"]
+except = ["_104398_", "_092786_", "rebuffer3962", "_093574_", "_092787_", "_085193_", "_085192_", "_085191_"]
 reason = "gates of the old result logic that the variance floor patch left without a load, removed by the ECO"
 
 [[macro]]
