@@ -19,13 +19,15 @@ gds   = "build/eco/lcc_channel/final.gds"
 # The ECO starts from the routed frozen partition. Its outline, pins, ports
 # and every placed cell, the macros among them, stay as they were. The cells
 # listed below are the gates that the patch left without a load, which the
-# ECO removes.
+# ECO removes, and an inverter that the routed repair widened, which then
+# moved by one site.
 [frozen]
 start  = "build/flow/lcc_channel/final.def"
 keep   = ["outline", "pins", "pin_order", "ports", "placement"]
 layers = ["M6", "M7", "M8", "M9"]
-except = ["_104398_", "_092786_", "rebuffer3962", "_093574_", "_092787_", "_085193_", "_085192_", "_085191_"]
-reason = "gates of the old result logic that the variance floor patch left without a load, removed by the ECO"
+except = ["_104398_", "_092786_", "rebuffer3962", "_093574_", "_092787_", "_085193_", "_085192_", "_085191_",
+          "_073701_"]
+reason = "gates of the old result logic that the variance floor patch left without a load, removed by the ECO, and an inverter on the result path that the routed repair widened by one site"
 
 [[macro]]
 name = "fakeram_256x64"
