@@ -83,8 +83,11 @@ Bounded crossings, slow        +519.17 ps   +519.06 ps
 Of 213 nets whose pins changed, 125 had wires, which were destroyed. The
 incremental global route and one detailed route call left no violation,
 and the fill stage read 0 router violations, 0 wiring faults and 0 antenna
-violations. The new cells moved at most 2.3 µm in legalizing, and no
-frozen cell moved. The outline, pins and macros are unchanged.
+violations. The new cells moved at most 2.3 µm in legalizing, while every
+frozen cell was locked. The routed repair then widened the inverter
+``_073701_`` on the result path, and its legalizing moved that cell by one
+site (0.054 µm), which the ECO's frozen table lists. The outline, pins and
+macros are unchanged.
 
 5. Equivalence
 ==============
@@ -108,11 +111,22 @@ one thread, which is why the proof has two steps.
 6. Sign-off
 ===========
 
-``signoff run signoff/lcc_channel_eco.toml`` was started on this build.
-Its result is not recorded here yet. On the first ECO build, whose netlist
-was wrong, the design, frozen, placement, size, grid, structure, lvs,
-macros, crossings, electrical, parasitics, slack and corners groups passed
-before the run was stopped.
+``signoff run signoff/lcc_channel_eco.toml -j 4`` was run on this build.
+Every group that had ended when this record was written passed, but for
+equivalence with the patched synthesis, which gave no answer:
+
+::
+
+    ERROR equiv        5 of 6 items passed, 3020 s
+            error registers: 120 of 15148 registers' next states are undecided: g_lane[0].u_mac_lane.product_xy[10], ...
+
+The 120 registers are products of the multiply-accumulate lanes, which the
+ECO does not touch. Their gates in the ECO netlist are the frozen
+synthesis's, and those of the patched synthesis came out in another
+structure, so the check cannot pair the two multipliers. The two-step proof
+of section 5 covers them. The groups that passed are design, bench,
+coverage, structure, crossings, frozen (9 changes excepted), placement,
+size, grid, routing, macros and lvs. The others had not ended.
 
 7. Not checked
 ==============
