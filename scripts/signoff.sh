@@ -52,11 +52,10 @@ step build_top        make DESIGN=lcc_top THREADS="$THREADS" routed gds
 
 # ---- Sign-off -----------------------------------------------------------------
 
-# The top reads the partition's views and GDS, not its sign-off results, so
-# the two levels are signed off side by side. The top's run is the longer.
-step signoff_partition signoff_level lcc_channel &
-step signoff_top       signoff_level lcc_top &
-wait
+# The top's levels check needs the partition's own run to have passed on
+# the same GDS, so the partition is signed off first.
+step signoff_partition signoff_level lcc_channel
+step signoff_top       signoff_level lcc_top
 
 # ---- Own checks ---------------------------------------------------------------
 
