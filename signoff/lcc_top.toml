@@ -6,8 +6,7 @@ include = "signoff/lcc_top.limits.toml"
 design  = "design.json"
 
 # The top's gate simulation and mutant runs hold six partition netlists, and
-# the top is signed off beside the partition, and at times beside a landing
-# run.
+# a run may share the machine with other sign-off or landing runs.
 patience = 3
 
 [files]
