@@ -10,7 +10,7 @@ Variance floor ECO on the routed partition
 ========
 
 The variance floor (Cowes-LCC specification, section 10) was patched into
-the routed partition by ``make eco-partition`` at commit c3d9872, on the
+the routed partition by ``make eco-partition`` at commit 4f2c7d2, on the
 frozen partition that ``make DESIGN=lcc_channel THREADS=4 routed handoff
 gds`` had built from the same tree. The views, GDS, counts and slack come
 from ``make eco-handoff eco-gds eco-count eco-slack`` and the proof from
