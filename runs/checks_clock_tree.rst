@@ -38,6 +38,30 @@ level and corner set is missing.
 2. Results
 ==========
 
+On the closure builds of the present outline (part-r-10 and top-r-15),
+with the top's parasitics from OpenROAD's extraction, the figures are these
+(ps, func, ``clk_core`` unless named; at the top, "partition" is
+``u_channel0``):
+
+=========== ======== ============= ======= ========= ========= ========= ======= ===========
+Level       Corner   Group         Sinks   Least     Mean      Largest   Skew    Sink slew
+=========== ======== ============= ======= ========= ========= ========= ======= ===========
+partition   slow     core flops    14,286  271.1     286.7     310.0     38.8    46.4
+partition   slow     SRAMs         20      236.1     257.5     279.6     43.5    140.5
+partition   fast     core flops    14,286  158.7     170.3     187.8     29.0    26.3
+top         slow     own flops     6,082   539.6     548.9     565.0     25.3    45.7
+top         slow     partition     14,286  519.8     535.4     558.6     38.9    46.4
+top         slow     all flops     91,798  507.1     532.7     565.0     57.8    46.4
+top         slow     ring, all     5,564   422.4     431.0     446.4     24.0    43.4
+top         fast     own flops     6,082   324.7     332.8     353.6     28.9    30.1
+top         fast     all flops     91,798  306.1     329.1     353.6     47.5    30.1
+=========== ======== ============= ======= ========= ========= ========= ======= ===========
+
+On the smaller die the top's own flops are clocked 150 ps earlier at the
+slow corner than on top-r-11, and the skew over both levels fell from 97 to
+58 ps. The partition's SRAM clock pins sit 29 ps before its register mean,
+on average. The worst clock slew is 92.8 ps at the top's slow corner.
+
 On the layouts of make signoff run ms-3 (part-r-7 and top-r-11) the
 partition's figures are those of run ms-2 below. The top's clock tree was
 built anew with the new mesh, and its figures are these (ps, func,

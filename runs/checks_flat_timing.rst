@@ -25,6 +25,22 @@ at the top's own registers, as when the top is timed alone.
 2. Results
 ==========
 
+On the closure builds of the present outline (part-r-10 and top-r-15),
+with the top's parasitics from OpenROAD's extraction, flat timing passed
+at both corners in both modes, as given in the following table (ps). The
+slow setup figure lies inside the partitions and equals the partition's
+own (+8.0 ps), and the fast hold figure (+9.6 ps) is within 0.3 ps of the
+top's and the partition's own readings (+9.9 and +9.6 ps).
+
+====== ====== ========== ========== ========= =========
+Corner Mode   Setup WNS  Setup TNS  Hold WNS  Hold TNS
+====== ====== ========== ========== ========= =========
+slow   func   +8.1       0          +24.1     0
+slow   shift  +363.3     0          +30.4     0
+fast   func   +133.4     0          +9.6      0
+fast   shift  +484.7     0          +11.6     0
+====== ====== ========== ========== ========= =========
+
 On the layouts of make signoff run ms-3 (part-r-7 and top-r-11), with the
 top's parasitics from OpenROAD's extraction, flat timing passed at both
 corners in both modes, as given in the following table (ps). The setup

@@ -65,6 +65,7 @@ top-r-12  RTL abd6233    route       n/a     n/a     n/a     n/a       1,868    
 top-r-13  RTL abd6233    route       n/a     n/a     n/a     0         1         n/a        n/a    ``outline_reshape.rst``
 top-r-14  RTL abd6233    routed      +12.3   0       +10.6   0         0         n/a        11.8%  ``outline_reshape.rst``
 top-r-15  RTL abd6233    routed      +11.7   0       +9.9    0         0         n/a        n/a    ``outline_reshape.rst``
+eco-r-1   ECO 4f2c7d2    routed      +7.2    0       +9.6    0         0         n/a        n/a    ``eco_partition.rst``
 ========= ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
 
 The placeholder netlist had the partition's ports, its twenty macros and
@@ -103,6 +104,10 @@ violation at a bare supply via. Run top-r-14 failed sign-off on an input
 port whose buffer setup repair had removed, and part-r-10 with top-r-15
 are the closure builds (the partition's DEF is the same in both builds),
 their slack read one corner a session.
+
+Run eco-r-1 is the variance floor ECO patched into a routed partition
+built as part-r-10 was, from the RTL of abd6233 with the ECO's patch
+(``eco_partition.rst``); it is not signed off.
 
 Runs top-r-10 and top-r-11 are the top with the partition's supply pins in
 pieces and the five-strap mesh, the second with the routed repair's wider
