@@ -3,35 +3,35 @@ lcc_channel,bench_lanes,12
 lcc_channel,bench_search_cycles,411461
 lcc_channel,bench_search_end_ns,300093
 lcc_channel,bench_search_start_ns,8367
-lcc_channel,cell_area_um2,11924
-lcc_channel,core_area_um2,22139.8
-lcc_channel,die_area_um2,38168.8
+lcc_channel,cell_area_um2,11896.5
+lcc_channel,core_area_um2,21215.6
+lcc_channel,die_area_um2,38168.1
 lcc_channel,excepted_endpoints,2176
 lcc_channel,exceptions,9
-lcc_channel,hold_slack_ns,0.008083
+lcc_channel,hold_slack_ns,0.00957
 lcc_channel,max_delays_ns,0.809
 lcc_channel,period_ns,0.709
-lcc_channel,power_mw,127.472
+lcc_channel,power_mw,127.02
 lcc_channel,search_lane_cycles,4.93753e+06
-lcc_channel,setup_slack_ns,0.012868
+lcc_channel,setup_slack_ns,0.008048
 lcc_channel,synth_cells,60469
 lcc_channel,timed_endpoints,66378
-lcc_channel,wire_length_um,521702
+lcc_channel,wire_length_um,525504
 lcc_top,bench_lanes,12
 lcc_top,bench_search_cycles,411461
 lcc_top,bench_search_end_ns,300093
 lcc_top,bench_search_start_ns,8367
-lcc_top,cell_area_um2,4114.94
-lcc_top,core_area_um2,312511
-lcc_top,die_area_um2,312856
+lcc_top,cell_area_um2,4053.04
+lcc_top,core_area_um2,278365
+lcc_top,die_area_um2,278690
 lcc_top,excepted_endpoints,912
 lcc_top,exceptions,8
-lcc_top,hold_slack_ns,0.003385
+lcc_top,hold_slack_ns,0.00987
 lcc_top,max_delays_ns,0.709
 lcc_top,period_ns,0.709
-lcc_top,power_mw,779.057
+lcc_top,power_mw,15.3284
 lcc_top,search_lane_cycles,4.93753e+06
-lcc_top,setup_slack_ns,0.002223
+lcc_top,setup_slack_ns,0.012026
 lcc_top,synth_cells,16172
 lcc_top,timed_endpoints,28386
-lcc_top,wire_length_um,331455
+lcc_top,wire_length_um,317318

@@ -23,6 +23,11 @@ ms-2      lcc_channel   part-r-7 (RTL abd6233)      PASS, 28 passed            5
 ms-2      lcc_top       top-r-9 (RTL abd6233)       not ended at landing       > 115 min
 ms-3      lcc_channel   part-r-7 (RTL abd6233)      PASS, 27 passed            76 min
 ms-3      lcc_top       top-r-11 (RTL abd6233)      PASS, 28 passed            135 min
+part-s-2  lcc_channel   part-r-10 (RTL abd6233)     FAIL, 27 passed, 1 failed  110 min
+top-s-1   lcc_top       top-r-14 (RTL abd6233)      stopped, electrical failed > 90 min
+part-s-3  lcc_channel   part-r-10 (RTL abd6233)     stopped by another job     16 min
+top-s-2   lcc_top       top-r-15 (RTL abd6233)      FAIL, 28 passed, 1 failed  97 min
+part-s-4  lcc_channel   part-r-10 (RTL abd6233)     PASS, 28 passed            75 min
 ========= ============= =========================== ========================== ===========
 
 Runs named ms are those of ``make signoff``, which rebuilt both levels from
@@ -409,3 +414,86 @@ Flat timing passed at both corners in both modes (setup +2.2 ps at the slow
 corner, hold +3.4 ps at the fast one, ``runs/checks_flat_timing.rst``), and
 the clock figures are in ``runs/checks_clock_tree.rst``.
 
+
+7. Runs on the outline from the top's aspect
+============================================
+
+The outline change (``runs/outline_reshape.rst``) rebuilt both levels, and
+each level was signed off on its closure build in the working tree, with
+``--record``. These are runs of the sign-off command alone, not a whole
+``make signoff``, which has not been run on this outline.
+
+Run part-s-2 passed every check but gate simulation, whose gate-level
+workload runs gave no verdict within 20 minutes while the top's run
+top-s-1, a partition ECO run and flat timing shared the machine (a load of
+up to 49 on 15 cores):
+
+::
+
+    FAIL  gatesim      19 of 22 items passed, 5527 s
+            fail synth/test=workload: fails from ones: no verdict after 20 minutes
+
+The same runs took 1,200 to 1,340 s of CPU in run ms-3, so both levels now
+run with a patience of 3. Run top-s-1 failed an electrical item on an input
+port whose buffer setup repair had removed (``runs/outline_reshape.rst``
+section 5), and was stopped. Run part-s-3 was ended after 16 minutes with
+the processes of another job.
+
+Run top-s-2 on top-r-15 passed 28 checks and failed one:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1483 s
+    PASS  slack        42 of 42 items passed, 1494 s
+    PASS  ir           2 of 2 items passed, 3167 s
+    PASS  drc          3 of 3 items passed, 5731 s
+            note: the deck ran on 574 of the die's 2867 windows; --seed draws others
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lcc_channel: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL lcc_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The levels check passes only once the partition's own run has passed on
+the same GDS, and the partition's run part-s-4 was still going: it had been
+started again after part-s-3 ended. ``make signoff`` had been changed to
+run the two levels side by side, which would race in the same way, and it
+signs off the partition first again. Its figures are setup +12.0 ps and
+hold +9.9 ps (func, slow and fast), drop 0.79% of VDD and 0.78% of VSS,
+and 278,690 µm² of die against the goal of 284,000. With 1.34 million
+fillers in place of 2.5 million, the whole run took 97 minutes, against
+135 for the old outline's top in run ms-3.
+
+Run part-s-4 on part-r-10 gave ``SIGNOFF PASS lcc_channel: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``, in 75
+minutes, with the top's DRC and its own checks sharing the machine. Its
+figures are setup +8.0 ps and hold +9.6 ps, 127.0 mW, a drop of 0.76% of
+VDD and 0.73% of VSS, and 38,168 µm² of die against the goal of 38,600. The
+lock check applied (``PASS  lock  2 of 2 items passed``).
+
+Once part-s-4 had passed, the top's levels check was run alone on the same
+layouts, with its own output folder:
+
+::
+
+    PASS  levels       1 of 1 items passed, 42 s
+    SIGNOFF PARTIAL lcc_top (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The own checks of ``make signoff`` were run on the same layouts by their
+make targets, apart from the sign-off runs, and all passed:
+
+::
+
+    ir_sum (make check-ir-sum)  VDD 0.755 + 0.792 = 1.548%, VSS 0.727 + 0.781 = 1.508%, limit 3%
+    floorplan_part              pass
+    targets_part, targets_top   pass (top edge strips 10.8 um against 11.664 um channels)
+    bumps_top                   pass
+    slack_part, slack_top       pass
+    verdict_path                pass
+    equiv_part, equiv_top       pass
+    scan_part, scan_top         pass (the top's hierarchical build verilated once)
+    bench_4state                pass
+    flat_timing                 pass (runs/checks_flat_timing.rst)
+    clock_tree                  reported (runs/checks_clock_tree.rst)
+
+No whole ``make signoff`` from a clean clone has been run on this outline,
+so the closure record of the outline change is still to come.
