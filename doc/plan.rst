@@ -658,15 +658,22 @@ monitor, which updates the threshold average only from results with
 any other failing result. The result also raises ``alarm_score``, and the
 ``not match`` term of the swap rule holds for it.
 
-The score unit compares bits ``[35:20]`` of the winner's varx with
-``SNAP_SPARE0``, and search control clears match with the result before the
-result register loads. The winner's varx is read from the select that
-quantization uses for ``q_win``, which rests on the winner's best from the
-end of the last score until the next search finishes, so no select is
-added. The ECO is a 16-bit compare and one gate, a few dozen cells placed
-near the score unit. It adds no register, so the register names and scan
-chains of the frozen design stay as they are. No port of ``lcc_channel``
-changes, and ``lcc_top`` is not touched.
+The score unit compares bits ``[35:20]`` of each flip's best varx with
+``SNAP_SPARE0``, and the winner flag picks one of the two results into the
+register ``region_flat``, which loads on every edge. The winner flag and
+both best values hold from the edge that enters the score unit's done state
+until the next search, ``done`` rises one edge after that edge, and the
+result registers load one edge later still, so they read the winner's
+compare through ``region_flat`` on a one-cycle path. Search control clears
+match with it. Each compare is built from nibble compares, because the
+floor register stands in search control across the partition and a plain
+16-bit compare maps to a ripple too slow for the cycle.
+
+The ECO adds ``region_flat`` and a few dozen gates near the score unit. The
+new register is not in a scan chain, so the chains of the frozen design
+stay as they are and its state is not shifted. Every other register keeps
+its name. No port of ``lcc_channel`` changes, and ``lcc_top`` is not
+touched.
 
 The RTL in ``rtl/`` stays as frozen, so that make still rebuilds the pre-ECO
 database. The change is a patch in ``eco/`` against it, and ``make

@@ -89,7 +89,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "eco/lcc_channel.sdc"
+      "constraints/lcc_channel.sdc"
     ]
   },
   "goal": {
