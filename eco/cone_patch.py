@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
 import random
 import re
 import sys
@@ -170,12 +171,16 @@ def main():
     # Every input of a register, clock gate or macro, and every output port,
     # is compared between the two netlists. Registers pair by name.
     start_instances = graphs["start"].module.instances
-    ends, changed = [], []
+    ends, changed, new_registers = [], [], []
     for instance, (master, pins) in graphs["new"].module.instances.items():
         if not new.is_state(instance):
             continue
         if instance not in start_instances:
-            raise CheckError(f"register or macro {instance} of the new netlist is not in the start")
+            if "CLK" not in pins or "D" not in pins:
+                raise CheckError(f"state cell {instance} ({master}) of the new netlist is not in the start "
+                                 "and is no flip-flop with CLK and D")
+            new_registers.append(instance)
+            continue
         for pin, direction in directions[master].items():
             if direction != "input" or pin not in pins:
                 continue
@@ -194,7 +199,7 @@ def main():
         ends.append(("PORT", port))
         if new.net(new_net) != start.net(start_net):
             raise CheckError(f"output port {port} changes, which a gate patch of registers does not cover")
-    if not changed:
+    if not changed and not new_registers:
         raise CheckError("no register input differs between the netlists")
 
     # A register input that differs only while its clock gate is closed is
@@ -241,14 +246,16 @@ def main():
             continue
         gained_by[(instance, pin)] = (support(graphs["new"], new, new_net)
                                       - support(graphs["start"], start, start_net))
-    if not changed:
+    if not changed and not new_registers:
         raise CheckError("every register input that differs reads only its start cone")
 
     # ---- Reuse ------------------------------------------------------------------
 
     # Every start net is simulated, so that a cone can stop at any net of the
     # same function. Among equal nets the one nearest its sources is taken,
-    # the root of a buffer tree rather than a hold buffer's output.
+    # the root of a buffer tree rather than a hold buffer's output, then the
+    # one with fewer loads and then the first name, so that the patch repeats
+    # exactly.
     for net in list(graphs["start"].drivers):
         start.net(net)
     load_counts = {net: len(loads) for net, loads in graphs["start"].loads.items()}
@@ -256,7 +263,7 @@ def main():
     for net, value in start.values.items():
         if net.startswith("1'b"):
             continue
-        rank = (start.levels[net], load_counts.get(net, 0))
+        rank = (start.levels[net], load_counts.get(net, 0), net)
         if value not in by_value or rank < by_value[value][0]:
             by_value[value] = (rank, net)
 
@@ -268,16 +275,62 @@ def main():
     lines = []
     serial = 0
 
+    # A register of the new netlist that the start lacks keeps its name, so
+    # that both netlists' registers still pair by name. Its clock pin joins
+    # the start's clock net at the clock pin of a register that shares its
+    # clock in the new netlist, the one whose name shares the longest prefix
+    # with it, so that it hangs on a leaf of the built tree and never on a
+    # root. Its other inputs are cones as any other.
+    def sibling_clock(instance):
+        clock = graphs["new"].net(instance, "CLK")
+        best = None
+        for name, pin in graphs["new"].loads.get(clock, []):
+            if name == "PORT" or pin != "CLK" or name not in start_instances or name == instance:
+                continue
+            shared = len(os.path.commonprefix([name, instance]))
+            if best is None or (-shared, name) < best[0]:
+                best = ((-shared, name), name)
+        if best is None:
+            raise CheckError(f"new register {instance} shares its clock with no register of the start")
+        start_clock = graphs["start"].net(best[1], "CLK")
+        if start_clock is None:
+            raise CheckError(f"{best[1]}/CLK is unconnected in the start")
+        return best[1], start_clock
+
+    clock_siblings = {}
+
+    def add_register(instance):
+        nonlocal serial
+        master, pins = graphs["new"].module.instances[instance]
+        added[instance] = instance
+        lines.append(f"add {instance} {master}")
+        for output_pin, direction in directions[master].items():
+            output_net = graphs["new"].net(instance, output_pin)
+            if direction == "output" and output_net is not None:
+                serial += 1
+                nets[output_net] = f"{arguments.prefix}_net{serial}"
+                lines.append(f"net {arguments.prefix}_net{serial}")
+                lines.append(f"connect {instance} {output_pin} {arguments.prefix}_net{serial}")
+        sibling, start_clock = sibling_clock(instance)
+        clock_siblings[instance] = sibling
+        lines.append(f"connect {instance} CLK {start_clock}")
+        for input_pin, direction in directions[master].items():
+            if direction == "input" and input_pin != "CLK" and input_pin in pins:
+                lines.append(f"connect {instance} {input_pin} {carry(graphs['new'].net(instance, input_pin))}")
+
     def carry(net):
         nonlocal serial
         if net in nets:
+            return nets[net]
+        instance, pin = graphs["new"].drivers[net]
+        if instance in new_registers:
+            add_register(instance)
             return nets[net]
         value = new.net(net)
         if value in by_value:
             nets[net] = by_value[value][1]
             reused.add(nets[net])
             return nets[net]
-        instance, pin = graphs["new"].drivers[net]
         if instance == "PORT" or new.is_state(instance):
             raise CheckError(f"net {net} from {instance}/{pin} has no equal in the start")
         serial += 1
@@ -294,6 +347,9 @@ def main():
         return nets[net]
 
     moved = []
+    for instance in new_registers:
+        if instance not in added:
+            add_register(instance)
     for instance, pin, new_net, start_net in changed:
         patch_net = carry(new_net)
         lines.append(f"move {instance} {pin} {patch_net}")
@@ -342,8 +398,10 @@ def main():
     for instance, pin, _, _ in changed:
         groups = sorted({re.sub(r"\[\d+\].*$|\$.*$", "", name) for name in gained_by[(instance, pin)]})
         print(f"cone patch:   {instance}/{pin}, {len(gained_by[(instance, pin)])} new sources: {' '.join(groups)}")
-    print(f"cone patch: {len(added)} gates added, {len(removed)} start gates swept, "
-          f"{len(reused)} start nets reused as cone inputs")
+    for instance in new_registers:
+        print(f"cone patch: new register {instance}, clocked as {clock_siblings[instance]}")
+    print(f"cone patch: {len(added)} gates added ({len(new_registers)} of them registers), "
+          f"{len(removed)} start gates swept, {len(reused)} start nets reused as cone inputs")
     return 0
 
 

@@ -106,40 +106,91 @@ foreach name [dict keys $touched] {
 
 # ---- Placement --------------------------------------------------------------
 
-# Each new cell starts at the mean of the placed pins on its nets, and a cell
-# that meets only new cells at the mean of those. Legalizing then moves only
-# the new cells, because every other cell is LOCKED around it.
-proc pin_mean {inst} {
+# Each new gate starts at the mean of the cells that drive its inputs, once
+# they are placed, so that cells stand in the order of their cone and a path
+# from two distant registers crosses the distance once. A new register is
+# left out of that mean where a gate has other drivers, because its output
+# has the whole cycle and the gate's other inputs may not. Legalizing then
+# moves only the new cells, because every other cell is LOCKED around it.
+proc driver_mean {inst} {
+    set points {}
+    set far {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq "" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            set driver [$other getInst]
+            if {![$driver isPlaced]} { return {} }
+            if {[dict exists $::new_registers $driver]} {
+                lappend far [$driver getLocation]
+            } else {
+                lappend points [$driver getLocation]
+            }
+        }
+    }
+    if {![llength $points]} { set points $far }
+    if {![llength $points]} { return {} }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]
+}
+
+# A new register stands at the centre of the registers of its own unit (the
+# first part of its name), since its cone cells then follow it there and
+# not to the far end of a long input.
+proc unit_centre {unit} {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || $net eq "" || [$net getSigType] ne "SIGNAL"} continue
-        foreach other [$net getITerms] {
-            set other_inst [$other getInst]
-            if {$other_inst eq $inst || ![$other_inst isPlaced]} continue
-            lassign [$other_inst getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
-        }
+    foreach inst [$::block getInsts] {
+        if {[string first "$unit." [plain [$inst getName]]] != 0} continue
+        if {![[$inst getMaster] isSequential] || ![$inst isPlaced]} continue
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
     }
     if {$count == 0} { return {} }
     list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
 }
 
-for {set round 0} {$round < 4} {incr round} {
-    foreach inst $added {
-        if {[$inst isPlaced]} continue
-        set place [pin_mean $inst]
-        if {$place eq ""} continue
+set new_registers [dict create]
+foreach inst $added {
+    if {![[$inst getMaster] isSequential]} continue
+    dict set new_registers $inst 1
+    set name [plain [$inst getName]]
+    set dot [string first . $name]
+    if {$dot < 1} continue
+    set place [unit_centre [string range $name 0 [expr {$dot - 1}]]]
+    if {$place eq ""} continue
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+}
+
+set waiting {}
+foreach inst $added {
+    if {![$inst isPlaced]} { lappend waiting $inst }
+}
+while {[llength $waiting] > 0} {
+    set still {}
+    foreach inst $waiting {
+        set place [driver_mean $inst]
+        if {$place eq ""} {
+            lappend still $inst
+            continue
+        }
         $inst setLocation {*}$place
         $inst setPlacementStatus PLACED
     }
-}
-foreach inst $added {
-    if {![$inst isPlaced]} { error "eco: no placed neighbour for [$inst getName]" }
+    if {[llength $still] == [llength $waiting]} {
+        error "eco: no placed drivers for [join [lmap inst $still {$inst getName}] {, }]"
+    }
+    set waiting $still
 }
 
 set locked {}

@@ -291,8 +291,10 @@ def pin_directions(masters):
     """Bit-level signal pin directions and bus widths of each master."""
     directions, widths = {}, {}
     for name, master in masters.items():
-        directions[name] = {pin: master["pins"][pin].lower() for pin in master["signal"]}
-        for pin in master["signal"]:
+        # LEF order, so that every walk over a cell's pins repeats exactly
+        signal = [pin for pin in master["pins"] if pin in master["signal"]]
+        directions[name] = {pin: master["pins"][pin].lower() for pin in signal}
+        for pin in signal:
             bus = re.match(r"(.+)\[(\d+)\]$", pin)
             if bus:
                 widths.setdefault(name, {})
