@@ -23,8 +23,13 @@ File                  Content
 ``bench.mk``          ``make eco-bench``, the bench on the patched copy
 ``cone_patch.py``     The gate patch from the frozen to the patched netlist
 ``partition.tcl``     The patch stage on the routed frozen database
-``lcc_channel.sdc``   The partition's constraints with the floor's paths
-``lcc_channel.json``  The design description of the ECO for sign-off
+``synth_patch.py``    The gate patch applied to the frozen synthesis netlist
+``design_json.py``    Writes ``lcc_channel.json`` and ``lcc_top.json``
+``lcc_top.json``      The top's design description of the ECO for sign-off
+``top.tcl``           The top's timing with the ECO partition's views
+``top_gds.tcl``       The top's GDS with the ECO partition
+``lcc_channel.json``  The partition's design description of the ECO for
+                      sign-off
 ``count_changes.py``  The instance count against the frozen layout
 ``gated_enables.py``  The netlist copies of the register-by-register proof
 ===================== =========================================================
@@ -78,6 +83,14 @@ Target                Result
 ``eco-slack``         Routed slack of every path group of both layouts, at the
                       slow and the fast corner
 ``eco-equiv``         Equivalence of the ECO netlist with the patched RTL
+``eco-synth-netlist`` The frozen synthesis netlist with the gate patch, the
+                      synthesis netlist of the ECO (section 4.5)
+``eco-top``           The top re-timed with the ECO partition's views, and its
+                      GDS with the ECO partition (section 4.6)
+``eco-top-slack``     The top's slack against the ECO views, one corner a
+                      session
+``eco-flat-timing``   Flat timing of the ECO partition under the top
+``eco-ir-sum``        The drops of both ECO sign-off runs, added per rail
 ===================== =========================================================
 
 4.1 Gate patch
@@ -92,15 +105,23 @@ gates that are then left without a load are removed. Registers behind a
 clock gate can differ while the gate is closed, because the two syntheses
 treat that free data differently. Such an input is never loaded there, so it
 keeps its frozen logic. Two nets are taken as equal when they agree in every
-one of 65,536 patterns. The proof in section 4.4 is the check of that
-choice.
+one of 65,536 patterns, the one nearest its sources when several are equal,
+then the one with fewer loads, then the first name, so that the patch
+repeats exactly. The proof in section 4.4 is the check of that choice.
+
+A register of the patched netlist that the frozen one lacks keeps its name,
+so that registers still pair by name. Its clock pin joins the frozen net at
+the clock pin of a register that shares its clock in the patched netlist,
+the one with the longest common name, which is a leaf of the built tree.
 
 4.2 Patch stage
 ---------------
 
 ``partition.tcl`` reads the frozen ``final.odb``, takes out the fill, and
 applies the patch with database commands. Each new cell starts at the mean
-of the placed pins on its nets. Every other cell is ``LOCKED`` during
+of the placed pins on its nets. A new register is placed by its data
+inputs alone, once their drivers are placed, because its output path has a
+whole cycle and its input cone does not. Every other cell is ``LOCKED`` during
 detailed placement and ``PLACED`` again after it, so only the new cells
 move. The wires of every net whose pins changed are destroyed, and global
 routing, then detailed routing, run incrementally. The stage writes
@@ -112,16 +133,24 @@ The outline, pins and macros do not move.
 4.3 Timing of the floor
 -----------------------
 
-The floor compare reads the winner's varx through the quantization select,
-which changes on the edge that enters the score unit's done state. The
-result registers load two edges later, one cycle after ``done`` rises, and
-``SNAP_SPARE0`` is fixed from the start of the search. ``lcc_channel.sdc``
-therefore reads the frozen constraints and gives the paths from the select,
-the winner flag, the stored varx of both flips and ``SNAP_SPARE0`` to
-``result_match``, ``result_live`` and ``result_mirror`` two core cycles,
-with hold at the launch edge. As a single-cycle path the compare missed
-setup by 345 ps after repair. Every ECO view and the ECO sign-off read this
-file.
+From the edge that enters the score unit's done state until the next
+search, the winner flag and the best varx of both flips hold. ``done``
+rises on the next edge, and the result registers load on the edge after
+that. Each flip's varx is compared with the floor, the winner flag picks
+one of the two results, and the register ``region_flat`` of the score unit
+loads it on every edge. The result registers therefore read a register one
+edge old, and every path of the floor is a one-cycle path under the frozen
+constraints, which the ECO reads unchanged.
+
+Two earlier patches were laid out. The first took the compare of the
+quantization select's varx straight into ``match`` and missed setup by
+345 ps after repair. The second registered that compare, and the path into
+``region_flat`` still missed by 182 ps, through the select and eight levels
+of compare whose cells were placed towards the result logic.
+
+The new register is a plain flip-flop out of the scan chains, clocked from
+the leaf net of a score unit register on the same clock (section 4.2), so
+that the tree is not rebuilt. Its state is not shifted in scan.
 
 4.4 Equivalence
 ---------------
@@ -134,3 +163,29 @@ register by register. For that step both netlists are copied with every
 register behind a clock gate loading its own output while the gate is
 closed (``gated_enables.py``), which a gated register does in any case. The
 tool and its commands are named in the tools folder (``eco_equiv.mk``).
+
+4.5 Synthesis netlist of the ECO
+--------------------------------
+
+A whole synthesis of the patched RTL restructures logic that the patch does
+not touch, the multipliers of the lanes among it. Sign-off's equivalence
+with such a netlist left 120 product registers undecided. The synthesis
+netlist of the ECO (``files.synth`` of its sign-off) is therefore the frozen
+synthesis netlist with a gate patch made against it by ``cone_patch.py``
+from the same patched synthesis, applied by ``synth_patch.py``, which reads
+the written netlist back and compares every added cell and moved pin with
+the patch. The layout's gates follow the same patch, so the two pair gate
+for gate outside it. Sign-off's own check of the layout against the patched
+RTL is independent of this netlist.
+
+4.6 Top
+-------
+
+The ECO changes no port, pin or abstract of the partition, so the top's
+routed database is kept as it is. ``top.tcl`` reads the frozen top with the
+ECO partition's Liberty view, one corner a session, with the top's routed
+extraction read before the functional constraints, and ``eco-top-slack``
+fails on a negative slack at either corner. The top's layout files are then
+copies of the frozen top's, and ``top_gds.tcl`` streams its DEF with the ECO
+partition's GDS. Both scripts take each partition view from the ECO build
+folder and stop when one is missing.

@@ -23,7 +23,7 @@ $(ECO_DIR)/src.key: FORCE
 # patch exits 0 on a hunk placed at an offset, so its output is read as well:
 # any line other than the name of a patched file fails the copy.
 $(ECO_DIR)/src.done: $(ECO_DIR)/src.key
-	rm -rf $(ECO_DIR)/src $(ECO_DIR)/src.new
+	rm -rf $(ECO_DIR)/src.new
 	mkdir -p $(ECO_DIR)/src.new
 	git archive --format=tar HEAD | tar -x -C $(ECO_DIR)/src.new
 	@for patch_file in $(ECO_PATCHES); do \
@@ -34,6 +34,10 @@ $(ECO_DIR)/src.done: $(ECO_DIR)/src.key
 	        cat $(ECO_DIR)/patch.log; echo "$$patch_file does not apply exactly"; exit 1; \
 	    fi; \
 	done
+	@# The copy's make keys its stages on their inputs' content, so its
+	@# build folder is carried over into the new copy.
+	if [ -d $(ECO_DIR)/src/build ]; then mv $(ECO_DIR)/src/build $(ECO_DIR)/src.new/build; fi
+	rm -rf $(ECO_DIR)/src
 	mv $(ECO_DIR)/src.new $(ECO_DIR)/src
 	touch $@
 
@@ -51,13 +55,14 @@ ECO_FLOW     := build/flow/$(ECO_DESIGN)
 ECO_BUILD    := $(ECO_DIR)/$(ECO_DESIGN)
 ECO_SYNTH    := $(ECO_SRC)/build/flow/$(ECO_DESIGN)/synth/synth.v
 ECO_SPEF      = $(ECO_BUILD)/$1.rcx.spef
-ECO_SDC      := eco/$(ECO_DESIGN).sdc
+ECO_SDC      := constraints/$(ECO_DESIGN).sdc
 ECO_COMMON   := flow/settings.tcl flow/load.tcl $(wildcard flow/$(ECO_DESIGN)/*.tcl) \
-                $(wildcard $(FLOW_HOOKS)/*.tcl) $(ECO_SDC) constraints/$(ECO_DESIGN).sdc constraints/lcc_clocks.sdc
+                $(wildcard $(FLOW_HOOKS)/*.tcl) $(ECO_SDC) constraints/lcc_clocks.sdc
 ECO_ENV       = DESIGN=$(ECO_DESIGN) SDC_FILE=$(ECO_SDC) BUILD_DIR=$(ECO_BUILD) \
                 ROUTED_EXTRACTION=rcx
 
-ECO_TARGETS  := eco-synth eco-partition eco-handoff eco-gds eco-count eco-slack eco-equiv
+ECO_TARGETS  := eco-synth eco-synth-netlist eco-partition eco-handoff eco-gds eco-count eco-slack eco-equiv \
+                eco-top eco-top-slack eco-flat-timing
 
 .PHONY: $(ECO_TARGETS)
 
@@ -88,6 +93,30 @@ $(ECO_BUILD)/patch.txt: $(ECO_BUILD)/patch.hash
 	    --out $@.new > $(ECO_BUILD)/patch.log 2>&1 || { cat $(ECO_BUILD)/patch.log; exit 1; }
 	@cat $(ECO_BUILD)/patch.log
 	mv $@.new $@
+
+# ---- Synthesis netlist of the ECO ---------------------------------------------
+
+# The frozen synthesis netlist with a gate patch made against it in the same
+# way, which is the netlist of the patched RTL that the layout's gates follow.
+# A whole new synthesis of the patched RTL restructures logic that the patch
+# leaves alone, the lane multipliers among it.
+ECO_FROZEN_SYNTH := $(ECO_FLOW)/synth/synth.v
+
+$(ECO_BUILD)/synth.hash: $(ECO_SYNTH) $(ECO_FROZEN_SYNTH) eco/cone_patch.py eco/synth_patch.py \
+                         scripts/netlist.py FORCE
+	$(update_hash)
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash
+	python3 eco/cone_patch.py --design $(ECO_DESIGN) --start $(ECO_FROZEN_SYNTH) --new $(ECO_SYNTH) \
+	    --out $(ECO_BUILD)/synth_patch.txt > $(ECO_BUILD)/synth_patch.log 2>&1 \
+	    || { cat $(ECO_BUILD)/synth_patch.log; exit 1; }
+	python3 eco/synth_patch.py --design $(ECO_DESIGN) --netlist $(ECO_FROZEN_SYNTH) \
+	    --patch $(ECO_BUILD)/synth_patch.txt --out $@.new >> $(ECO_BUILD)/synth_patch.log 2>&1 \
+	    || { cat $(ECO_BUILD)/synth_patch.log; exit 1; }
+	@cat $(ECO_BUILD)/synth_patch.log
+	mv $@.new $@
+
+eco-synth-netlist: $(ECO_BUILD)/synth.v
 
 # ---- Layout stages ----------------------------------------------------------
 
@@ -125,7 +154,7 @@ $(ECO_BUILD)/route_ports_%.txt: $(ECO_BUILD)/route.odb $(call ECO_SPEF,route) fl
 	    $(PNR_COMMAND) -log $(ECO_BUILD)/route_ports_$*.log flow/port_windows.tcl > /dev/null \
 	    || (tail -20 $(ECO_BUILD)/route_ports_$*.log; exit 1)
 
-eco-partition: $(ECO_BUILD)/final.odb
+eco-partition: $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
 
 # ---- Views ------------------------------------------------------------------
 
@@ -162,7 +191,7 @@ eco-count: $(ECO_BUILD)/final.odb $(ECO_FLOW)/final.odb eco/count_changes.py
 
 # Routed slack of every path group, one corner a session, before and after
 $(ECO_BUILD)/slack_%.txt: $(ECO_BUILD)/final.odb $(call ECO_SPEF,final) flow/slack_report.tcl \
-                          $(ECO_SDC) constraints/$(ECO_DESIGN).sdc constraints/lcc_clocks.sdc
+                          $(ECO_SDC) constraints/lcc_clocks.sdc
 	STAGE=slack CORNER=$* $(ECO_ENV) SLACK_SPEF=$(call ECO_SPEF,final) SLACK_REPORT=$@.new \
 	    $(PNR_COMMAND) -log $(ECO_BUILD)/slack_$*.log flow/slack_report.tcl > /dev/null \
 	    || (tail -20 $(ECO_BUILD)/slack_$*.log; exit 1)
@@ -178,3 +207,96 @@ eco-slack: $(foreach corner,$(ECO_SLACK_CORNERS),$(ECO_BUILD)/slack_$(corner).tx
 eco-equiv: eco-equiv-synth eco-equiv-gates
 
 include tools/eco_equiv.mk
+
+# ---- Top with the ECO partition ---------------------------------------------
+
+# The partition's outline, pins and abstract stay as they were, so the top's
+# routed database is the frozen top's. Its stage re-times it against the ECO
+# partition's Liberty views, one corner a session, and fails on any negative
+# slack, since the top would then need a repair of its own. The top's layout
+# files are the frozen top's, and its GDS takes the ECO partition's.
+ECO_TOP_FLOW  := build/flow/lcc_top
+ECO_TOP       := $(ECO_DIR)/lcc_top
+ECO_TOP_VIEWS := $(ECO_HANDOFF)/$(ECO_DESIGN).lef \
+                 $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_HANDOFF)/$(ECO_DESIGN)_$(corner).lib)
+ECO_TOP_FILES := final.odb final.def final.v final.sdc final.rcx.spef
+
+.PHONY: eco-top eco-top-slack
+
+$(ECO_TOP)/slack_%.txt: $(ECO_TOP_FLOW)/final.odb $(ECO_TOP_FLOW)/final.rcx.spef $(ECO_TOP_VIEWS) eco/top.tcl \
+                        constraints/lcc_top.sdc constraints/lcc_clocks.sdc flow/settings.tcl flow/lcc_top/settings.tcl
+	@mkdir -p $(@D)
+	CORNER=$* BUILD_DIR=$(ECO_TOP) ECO_TOP_START=$(ECO_TOP_FLOW)/final.odb \
+	    ECO_TOP_SPEF=$(ECO_TOP_FLOW)/final.rcx.spef ECO_PARTITION=$(ECO_BUILD) \
+	    SDC_FILE=constraints/lcc_top.sdc ECO_TOP_REPORT=$@.new \
+	    $(PNR_COMMAND) -log $(ECO_TOP)/slack_$*.log eco/top.tcl > /dev/null \
+	    || (tail -20 $(ECO_TOP)/slack_$*.log; exit 1)
+	mv $@.new $@
+
+eco-top-slack: $(ECO_TOP)/slack_slow.txt $(ECO_TOP)/slack_fast.txt
+	python3 scripts/check_slack.py --log $(ECO_TOP)/slack_slow.txt --corners slow
+	python3 scripts/check_slack.py --log $(ECO_TOP)/slack_fast.txt --corners fast
+
+$(addprefix $(ECO_TOP)/,$(ECO_TOP_FILES)): $(ECO_TOP)/%: $(ECO_TOP_FLOW)/% | eco-top-slack
+	cp $< $@
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_BUILD)/final.gds $(ECO_HANDOFF)/$(ECO_DESIGN).lef \
+                      eco/top_gds.tcl flow/gds.py flow/settings.tcl flow/lcc_top/settings.tcl
+	ECO_TOP_DEF=$(ECO_TOP)/final.def ECO_PARTITION=$(ECO_BUILD) ECO_TOP_GDS=$@.new \
+	    tclsh eco/top_gds.tcl > $(ECO_TOP)/gds.log 2>&1 || (tail -20 $(ECO_TOP)/gds.log; exit 1)
+	mv $@.new $@
+
+eco-top: $(addprefix $(ECO_TOP)/,$(ECO_TOP_FILES)) $(ECO_TOP)/final.gds
+
+# ---- Own checks of the ECO build --------------------------------------------
+
+# The flat timing and the drop sum of both levels, as for the frozen build,
+# on the ECO partition and the re-timed top
+ECO_CHECKS := $(ECO_DIR)/checks
+
+.PHONY: eco-flat-timing eco-ir-sum
+
+eco-flat-timing: $(ECO_TOP)/final.v $(ECO_TOP)/final.rcx.spef $(ECO_BUILD)/final.odb $(call ECO_SPEF,final)
+	$(MAKE) flat-timing CHECKS_DIR=$(ECO_CHECKS) FLAT_CLOCK_TREE=1 \
+	    FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_PARTITION_NETLIST=$(ECO_BUILD)/final.v \
+	    FLAT_TOP_SPEF_slow=$(ECO_TOP)/final.rcx.spef FLAT_TOP_SPEF_fast=$(ECO_TOP)/final.rcx.spef \
+	    FLAT_PARTITION_SPEF_slow=$(call ECO_SPEF,final) FLAT_PARTITION_SPEF_fast=$(call ECO_SPEF,final)
+
+eco-ir-sum:
+	@mkdir -p $(ECO_CHECKS)
+	@python3 scripts/ir_sum.py --partition build/signoff/lcc_channel_eco/report.json \
+	    --top build/signoff/lcc_top_eco/report.json > $(ECO_CHECKS)/ir_sum.txt; \
+	    status=$$?; cat $(ECO_CHECKS)/ir_sum.txt; exit $$status
+
+# ---- Hand-off views before and after the ECO ----------------------------------
+
+# Each level's views from its routed database, before and after the ECO, in
+# one folder a level. The partition gives GDS, abstract, Liberty of each
+# corner, netlist, parasitics and constraints, the top GDS, netlist,
+# parasitics and constraints. Nothing here is committed.
+HANDOFF_ROOT := build/handoff
+
+.PHONY: handoff-views
+
+handoff-views:
+	$(MAKE) DESIGN=lcc_channel handoff gds
+	$(MAKE) DESIGN=lcc_top routed gds build/flow/lcc_top/final.rcx.spef
+	$(MAKE) DESIGN=lcc_channel eco-handoff eco-gds eco-top
+	rm -rf $(HANDOFF_ROOT)
+	@set -e; \
+	for stage in pre_eco:build/flow eco:build/eco; do \
+	    name=$${stage%%:*}; from=$${stage#*:}; \
+	    part=$(HANDOFF_ROOT)/$$name/lcc_channel; top=$(HANDOFF_ROOT)/$$name/lcc_top; \
+	    mkdir -p $$part $$top; \
+	    cp $$from/lcc_channel/final.gds $$part/lcc_channel.gds; \
+	    for view in lcc_channel.lef lcc_channel_slow.lib lcc_channel_typical.lib lcc_channel_fast.lib \
+	                lcc_channel.v lcc_channel.spef lcc_channel.sdc; do \
+	        cp $$from/lcc_channel/handoff/$$view $$part/$$view; \
+	    done; \
+	    cp $$from/lcc_top/final.gds $$top/lcc_top.gds; \
+	    cp $$from/lcc_top/final.v $$top/lcc_top.v; \
+	    cp $$from/lcc_top/final.rcx.spef $$top/lcc_top.spef; \
+	    cp $$from/lcc_top/final.sdc $$top/lcc_top.sdc; \
+	done
+	@cd $(HANDOFF_ROOT) && find . -type f | sort | xargs sha1sum | tee manifest.txt | wc -l \
+	    | xargs -I{} echo "handoff-views: {} files in $(HANDOFF_ROOT), listed in manifest.txt"

@@ -5,12 +5,13 @@
 include = "signoff/lcc_channel.limits.toml"
 design  = "eco/lcc_channel.json"
 
-# The workload run on six partition netlists takes about 18 minutes of gate
-# simulation alone, close to the 20-minute limit.
-patience = 2
+# The workload run on six partition netlists takes 20 to 36 minutes of gate
+# simulation, and the ECO's run may share the machine with another sign-off
+# run, as the frozen partition's does.
+patience = 3
 
 [files]
-synth = "build/eco/src/build/flow/lcc_channel/synth/synth.v"
+synth = "build/eco/lcc_channel/synth.v"
 def   = "build/eco/lcc_channel/final.def"
 gds   = "build/eco/lcc_channel/final.gds"
 
@@ -18,16 +19,14 @@ gds   = "build/eco/lcc_channel/final.gds"
 
 # The ECO starts from the routed frozen partition. Its outline, pins, ports
 # and every placed cell, the macros among them, stay as they were. The cells
-# listed below are the gates that the patch left without a load, which the
-# ECO removes, and an inverter that the routed repair widened, which then
-# moved by one site.
+# listed below are the gates of the old result logic that the patch left
+# without a load, which the ECO removes.
 [frozen]
 start  = "build/flow/lcc_channel/final.def"
 keep   = ["outline", "pins", "pin_order", "ports", "placement"]
 layers = ["M6", "M7", "M8", "M9"]
-except = ["_104398_", "_092786_", "rebuffer3962", "_093574_", "_092787_", "_085193_", "_085192_", "_085191_",
-          "_073701_"]
-reason = "gates of the old result logic that the variance floor patch left without a load, removed by the ECO, and an inverter on the result path that the routed repair widened by one site"
+except = ["_104398_", "_092786_", "rebuffer3962", "_093574_", "_092787_", "_085193_"]
+reason = "gates of the old result logic that the variance floor patch left without a load, removed by the ECO"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -36,12 +35,12 @@ name = "fakeram_256x64"
 
 [[mode]]
 name = "func"
-sdc  = ["eco/lcc_channel.sdc"]
+sdc  = ["constraints/lcc_channel.sdc"]
 vars = { SDC_MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc  = ["eco/lcc_channel.sdc"]
+sdc  = ["constraints/lcc_channel.sdc"]
 vars = { SDC_MODE = "shift" }
 
 # ---- Port budgets -----------------------------------------------------------
