@@ -55,11 +55,13 @@ ECO_FLOW     := build/flow/$(ECO_DESIGN)
 ECO_BUILD    := $(ECO_DIR)/$(ECO_DESIGN)
 ECO_SYNTH    := $(ECO_SRC)/build/flow/$(ECO_DESIGN)/synth/synth.v
 ECO_SPEF      = $(ECO_BUILD)/$1.rcx.spef
-ECO_SDC      := constraints/$(ECO_DESIGN).sdc
+ECO_SDC      := eco/$(ECO_DESIGN).sdc
+ECO_VIEW_SDC := constraints/$(ECO_DESIGN).sdc
 ECO_COMMON   := flow/settings.tcl flow/load.tcl $(wildcard flow/$(ECO_DESIGN)/*.tcl) \
-                $(wildcard $(FLOW_HOOKS)/*.tcl) $(ECO_SDC) constraints/lcc_clocks.sdc
+                $(wildcard $(FLOW_HOOKS)/*.tcl) $(ECO_SDC) $(ECO_VIEW_SDC) constraints/lcc_clocks.sdc
 ECO_ENV       = DESIGN=$(ECO_DESIGN) SDC_FILE=$(ECO_SDC) BUILD_DIR=$(ECO_BUILD) \
                 ROUTED_EXTRACTION=rcx
+ECO_VIEW_ENV  = $(ECO_ENV) SDC_FILE=$(ECO_VIEW_SDC)
 
 ECO_TARGETS  := eco-synth eco-synth-netlist eco-partition eco-handoff eco-gds eco-count eco-slack eco-equiv \
                 eco-top eco-top-slack eco-flat-timing
@@ -167,7 +169,7 @@ ECO_SLACK_CORNERS := slow fast
 
 $(ECO_HANDOFF)/$(ECO_DESIGN)_%.lib: $(ECO_BUILD)/final.odb flow/handoff.tcl $(wildcard $(FLOW_HOOKS)/handoff.tcl)
 	@mkdir -p $(@D)
-	STAGE=handoff CORNER=$* $(ECO_ENV) SDC_DRIVERS=0 \
+	STAGE=handoff CORNER=$* $(ECO_VIEW_ENV) SDC_DRIVERS=0 \
 	    $(PNR_COMMAND) -log $(@D)/$*.log flow/handoff.tcl > /dev/null || (tail -20 $(@D)/$*.log; exit 1)
 
 $(ECO_HANDOFF)/$(ECO_DESIGN).lef $(ECO_HANDOFF)/$(ECO_DESIGN).v $(ECO_HANDOFF)/$(ECO_DESIGN).spef \
@@ -191,8 +193,8 @@ eco-count: $(ECO_BUILD)/final.odb $(ECO_FLOW)/final.odb eco/count_changes.py
 
 # Routed slack of every path group, one corner a session, before and after
 $(ECO_BUILD)/slack_%.txt: $(ECO_BUILD)/final.odb $(call ECO_SPEF,final) flow/slack_report.tcl \
-                          $(ECO_SDC) constraints/lcc_clocks.sdc
-	STAGE=slack CORNER=$* $(ECO_ENV) SLACK_SPEF=$(call ECO_SPEF,final) SLACK_REPORT=$@.new \
+                          $(ECO_VIEW_SDC) constraints/lcc_clocks.sdc
+	STAGE=slack CORNER=$* $(ECO_VIEW_ENV) SLACK_SPEF=$(call ECO_SPEF,final) SLACK_REPORT=$@.new \
 	    $(PNR_COMMAND) -log $(ECO_BUILD)/slack_$*.log flow/slack_report.tcl > /dev/null \
 	    || (tail -20 $(ECO_BUILD)/slack_$*.log; exit 1)
 	mv $@.new $@
