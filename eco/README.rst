@@ -41,9 +41,12 @@ File                  Content
 ``build/eco/src`` and applies ``rtl.patch``, then a testbench patch
 ``tb.patch`` where one is present, each with ``patch -p1 --fuzz=0``. A
 rejected hunk, or one that applies only at an offset, fails the target and
-leaves no copy. The copy is rebuilt when the tree id of ``HEAD`` or the
-content of a patch changes. Make exports its folder as ``ECO_SRC``, so
-that the patched design is simulated with ``make -C $ECO_SRC bench``.
+leaves no copy. The copy is made again when a committed source folder (the
+RTL, bench, cases, model, flow, constraints, scripts, tools and design
+descriptions) or a patch changes in content, and a new copy equal to the
+standing one is dropped, so that a sign-off run reading the standing copy
+is never disturbed. Make exports its folder as ``ECO_SRC``, so that the
+patched design is simulated with ``make -C $ECO_SRC bench``.
 
 The patches are read from the working copy, so an edited patch can be tried
 on the committed tree before it is committed itself.

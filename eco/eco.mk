@@ -12,10 +12,14 @@ export ECO_SRC
 
 # ---- Key --------------------------------------------------------------------
 
-# The copy is rebuilt when the committed tree or a patch changes in content.
+# The copy is rebuilt when a committed source folder or a patch changes in
+# content. Documents and records are left out of the key.
+ECO_SOURCE_PATHS := rtl tb tests model flow constraints scripts tools designs design.json Makefile
+
 $(ECO_DIR)/src.key: FORCE
 	@mkdir -p $(@D)
-	@{ git rev-parse 'HEAD^{tree}'; sha1sum $(ECO_PATCHES); } > $@.new
+	@{ for path in $(ECO_SOURCE_PATHS); do echo "$$path $$(git rev-parse HEAD:$$path)"; done; \
+	   sha1sum $(ECO_PATCHES); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 
 # ---- Copy and patches -------------------------------------------------------
@@ -34,11 +38,16 @@ $(ECO_DIR)/src.done: $(ECO_DIR)/src.key
 	        cat $(ECO_DIR)/patch.log; echo "$$patch_file does not apply exactly"; exit 1; \
 	    fi; \
 	done
-	@# The copy's make keys its stages on their inputs' content, so its
-	@# build folder is carried over into the new copy.
-	if [ -d $(ECO_DIR)/src/build ]; then mv $(ECO_DIR)/src/build $(ECO_DIR)/src.new/build; fi
-	rm -rf $(ECO_DIR)/src
-	mv $(ECO_DIR)/src.new $(ECO_DIR)/src
+	@# A copy equal to the standing one is dropped, so that runs reading the
+	@# standing copy are not disturbed. Otherwise the copy's build folder is
+	@# carried over, since the copy's make keys its stages on content.
+	@if [ -d $(ECO_DIR)/src ] && diff -rq --exclude=build $(ECO_DIR)/src $(ECO_DIR)/src.new > /dev/null; then \
+	    echo "eco-src: the patched copy is unchanged"; rm -rf $(ECO_DIR)/src.new; \
+	else \
+	    if [ -d $(ECO_DIR)/src/build ]; then mv $(ECO_DIR)/src/build $(ECO_DIR)/src.new/build; fi; \
+	    rm -rf $(ECO_DIR)/src; \
+	    mv $(ECO_DIR)/src.new $(ECO_DIR)/src; \
+	fi
 	touch $@
 
 eco-src: $(ECO_DIR)/src.done
