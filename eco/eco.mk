@@ -73,7 +73,7 @@ ECO_ENV       = DESIGN=$(ECO_DESIGN) SDC_FILE=$(ECO_SDC) BUILD_DIR=$(ECO_BUILD) 
 ECO_VIEW_ENV  = $(ECO_ENV) SDC_FILE=$(ECO_VIEW_SDC)
 
 ECO_TARGETS  := eco-synth eco-synth-netlist eco-partition eco-handoff eco-gds eco-count eco-slack eco-equiv \
-                eco-top eco-top-slack eco-flat-timing
+                eco-top eco-top-slack eco-flat-timing eco-check-slack eco-scan-flush
 
 .PHONY: $(ECO_TARGETS)
 
@@ -261,11 +261,18 @@ eco-top: $(addprefix $(ECO_TOP)/,$(ECO_TOP_FILES)) $(ECO_TOP)/final.gds
 
 # ---- Own checks of the ECO build --------------------------------------------
 
-# The flat timing and the drop sum of both levels, as for the frozen build,
-# on the ECO partition and the re-timed top
+# The routed slack, scan flush, flat timing and drop sum, as for the frozen
+# build, on the ECO partition and the re-timed top
 ECO_CHECKS := $(ECO_DIR)/checks
 
-.PHONY: eco-flat-timing eco-ir-sum
+.PHONY: eco-check-slack eco-scan-flush eco-flat-timing eco-ir-sum
+
+eco-check-slack: $(ECO_BUILD)/slack_slow.txt $(ECO_BUILD)/slack_fast.txt
+	python3 scripts/check_slack.py --log $(ECO_BUILD)/slack_slow.txt --corners slow
+	python3 scripts/check_slack.py --log $(ECO_BUILD)/slack_fast.txt --corners fast
+
+eco-scan-flush: $(ECO_BUILD)/final.odb
+	$(MAKE) DESIGN=$(ECO_DESIGN) scan-flush CHECKS_DIR=$(ECO_CHECKS) DESIGN_NETLIST=$(ECO_BUILD)/final.v
 
 eco-flat-timing: $(ECO_TOP)/final.v $(ECO_TOP)/final.rcx.spef $(ECO_BUILD)/final.odb $(call ECO_SPEF,final)
 	$(MAKE) flat-timing CHECKS_DIR=$(ECO_CHECKS) FLAT_CLOCK_TREE=1 \

@@ -21,6 +21,10 @@ set block [ord::get_db_block]
 # that the database keeps in some names.
 proc plain {name} { string map {\\ ""} $name }
 
+# The frozen database keeps the brackets of a synthesized name escaped, as
+# read from the netlist, and a new cell is named the same way.
+proc escaped {name} { string map {[ \\[ ] \\]} $name }
+
 foreach inst [$block getInsts] { set inst_of([plain [$inst getName]]) $inst }
 foreach net  [$block getNets]  { set net_of([plain [$net getName]]) $net }
 
@@ -58,7 +62,7 @@ foreach line [split [read $file] \n] {
         add {
             set master [$db findMaster $second]
             if {$master eq "NULL" || $master eq ""} { error "eco: no master $second" }
-            set inst [odb::dbInst_create $block $master $first]
+            set inst [odb::dbInst_create $block $master [escaped $first]]
             set inst_of($first) $inst
             lappend added $inst
         }
@@ -215,28 +219,98 @@ foreach inst $added {
 
 # Every net whose pins changed loses its wires and is routed again from new
 # guides.
-set destroyed 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && $wire ne ""} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+proc destroy_wires {nets} {
+    set destroyed 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco: wires of $destroyed nets destroyed"
+}
+
+proc route_changes {} {
+    run_hook route
+    for {set call 1} {$call <= $::route_calls} {incr call} {
+        detailed_route -output_drc $::build/route_drc.rpt -bottom_routing_layer $::route_layer_min \
+            -top_routing_layer $::top_layer -verbose 1
+        set drc_count [drt::detailed_route_num_drvs]
+        puts "eco: route call $call left $drc_count violations"
+        if {$drc_count == 0} break
+    }
+    set antenna_count [check_antennas -report_file $::build/route_antenna.rpt]
+    if {$antenna_count > 0} { error "eco: $antenna_count antenna violations" }
+    return $drc_count
+}
+
+destroy_wires $touched
+global_route -end_incremental
+set drc_count [route_changes]
+if {$drc_count > 0} {
+    save_stage
+    error "eco: $drc_count violations are left"
+}
+
+# ---- Electrical repair --------------------------------------------------------
+
+# A new cell can hang a long wire on a weak frozen driver, as the floor copy
+# in the score unit does on the snapshot in search control. The routed wires
+# are extracted, repair_design buffers or resizes what breaks a slew or
+# load limit, and the nets of every new or resized cell are routed again.
+source flow/extract.tcl
+extract_routed $build/route.spef
+
+# The margins are half the flow's own, so that frozen nets that met the
+# limits at routing are left alone.
+set eco_slew_margin 10
+set eco_cap_margin  10
+
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+set changed {}
+foreach inst [$block getInsts] {
+    if {![dict exists $masters $inst]} {
+        lappend changed $inst
+    } elseif {[dict get $masters $inst] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
     }
 }
-puts "eco: wires of $destroyed nets destroyed"
-global_route -end_incremental
+puts "eco: electrical repair added or resized [llength $changed] cells"
 
-run_hook route
-for {set call 1} {$call <= $route_calls} {incr call} {
-    detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $route_layer_min \
-        -top_routing_layer $top_layer -verbose 1
-    set drc_count [drt::detailed_route_num_drvs]
-    puts "eco: route call $call left $drc_count violations"
-    if {$drc_count == 0} break
+if {[llength $changed] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    global_connect
+
+    set repaired [dict create]
+    foreach inst $changed {
+        puts [format "eco: repair %s %s" [$inst getName] [[$inst getMaster] getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "SIGNAL"} {
+                dict set repaired [$net getName] $net
+            }
+        }
+    }
+    destroy_wires $repaired
+    global_route -end_incremental
+    set drc_count [route_changes]
+} else {
+    global_route -end_incremental
 }
-
-set antenna_count [check_antennas -report_file $build/route_antenna.rpt]
-if {$antenna_count > 0} { error "eco: $antenna_count antenna violations" }
 
 save_stage
 if {$drc_count > 0} { error "eco: $drc_count violations are left" }

@@ -9,7 +9,8 @@ include scripts/own.mk
 ci:
 	scripts/ci.sh
 
-# Both levels from their sources to GDS, the sign-off command on each and
-# every own check. It runs outside CI, for about two hours.
+# Both levels from their sources to GDS, the ECO on them, the sign-off
+# command on the ECO's configurations and every own check. It runs outside
+# CI, for about four and a half hours.
 signoff:
 	scripts/signoff.sh

@@ -33,10 +33,17 @@ step() {
     fi
 }
 
-# A sign-off run passes only on SIGNOFF PASS. Each run renews its level's row
-# of runs/signoff.csv, which is committed with the outcome.
+# A sign-off run passes only on SIGNOFF PASS. With RELEASE=1 the runs apply
+# the release bars, and otherwise each renews its level's row of
+# runs/signoff.csv, which is committed with the outcome.
+if [ "${RELEASE:-0}" = 1 ]; then
+    SIGNOFF_FLAG=--release
+else
+    SIGNOFF_FLAG=--record
+fi
+
 signoff_level() {
-    signoff run "signoff/$1.toml" --record
+    signoff run "signoff/$1.toml" "$SIGNOFF_FLAG"
     local status=$?
     local verdict
     verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
@@ -47,19 +54,33 @@ signoff_level() {
 
 # ---- Build --------------------------------------------------------------------
 
+# Both levels before the ECO, then the ECO on the routed partition and the
+# top re-timed with it, and the hand-off views of all four
 step build_partition  make DESIGN=lcc_channel THREADS="$THREADS" routed handoff gds
-step build_top        make DESIGN=lcc_top THREADS="$THREADS" routed gds
+step build_top        make DESIGN=lcc_top THREADS="$THREADS" routed gds build/flow/lcc_top/final.rcx.spef
+step build_eco        make DESIGN=lcc_channel ECO_THREADS="$THREADS" eco-partition eco-gds eco-handoff eco-top
+step handoff_views    make handoff-views
 
 # ---- Sign-off -----------------------------------------------------------------
 
-# The top's levels check needs the partition's own run to have passed on
-# the same GDS, so the partition is signed off first.
-step signoff_partition signoff_level lcc_channel
-step signoff_top       signoff_level lcc_top
+# The configurations before the ECO keep the verdict of the closure run, so
+# the ECO's are run here. The top's levels check needs the partition's own
+# run to have passed on the same GDS, so the partition is signed off first.
+step signoff_partition signoff_level lcc_channel_eco
+step signoff_top       signoff_level lcc_top_eco
 
 # ---- Own checks ---------------------------------------------------------------
 
-step ir_sum           make check-ir-sum
+# The ECO build
+step eco_count        make DESIGN=lcc_channel eco-count
+step eco_equiv        make DESIGN=lcc_channel ECO_THREADS="$THREADS" eco-equiv
+step eco_slack_part   make DESIGN=lcc_channel eco-check-slack
+step eco_slack_top    make DESIGN=lcc_channel eco-top-slack
+step eco_scan_part    make DESIGN=lcc_channel ECO_THREADS="$THREADS" THREADS="$THREADS" eco-scan-flush
+step eco_ir_sum       make DESIGN=lcc_channel eco-ir-sum
+step eco_flat_timing  make DESIGN=lcc_channel THREADS=4 eco-flat-timing
+
+# The layouts before the ECO, on which the ECO stands
 step slack_part       make DESIGN=lcc_channel check-slack
 step slack_top        make DESIGN=lcc_top check-slack
 step floorplan_part   make DESIGN=lcc_channel check_floorplan
