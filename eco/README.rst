@@ -43,9 +43,9 @@ File                  Content
 rejected hunk, or one that applies only at an offset, fails the target and
 leaves no copy. The copy is made again when a committed source folder (the
 RTL, bench, cases, model, flow, constraints, scripts, tools and design
-descriptions) or a patch changes in content, and a new copy equal to the
-standing one is dropped, so that a sign-off run reading the standing copy
-is never disturbed. Make exports its folder as ``ECO_SRC``, so that the
+descriptions) or a patch changes in content. The standing copy is then
+brought to the new one file by file by content, so that a file that did
+not change is never rewritten under a sign-off run that reads it. Make exports its folder as ``ECO_SRC``, so that the
 patched design is simulated with ``make -C $ECO_SRC bench``.
 
 The patches are read from the working copy, so an edited patch can be tried

@@ -38,16 +38,12 @@ $(ECO_DIR)/src.done: $(ECO_DIR)/src.key
 	        cat $(ECO_DIR)/patch.log; echo "$$patch_file does not apply exactly"; exit 1; \
 	    fi; \
 	done
-	@# A copy equal to the standing one is dropped, so that runs reading the
-	@# standing copy are not disturbed. Otherwise the copy's build folder is
-	@# carried over, since the copy's make keys its stages on content.
-	@if [ -d $(ECO_DIR)/src ] && diff -rq --exclude=build $(ECO_DIR)/src $(ECO_DIR)/src.new > /dev/null; then \
-	    echo "eco-src: the patched copy is unchanged"; rm -rf $(ECO_DIR)/src.new; \
-	else \
-	    if [ -d $(ECO_DIR)/src/build ]; then mv $(ECO_DIR)/src/build $(ECO_DIR)/src.new/build; fi; \
-	    rm -rf $(ECO_DIR)/src; \
-	    mv $(ECO_DIR)/src.new $(ECO_DIR)/src; \
-	fi
+	@# The standing copy is brought to the new one file by file, by content,
+	@# so that a file that did not change is never rewritten under a run that
+	@# reads it. The copy's own build folder stays.
+	@mkdir -p $(ECO_DIR)/src
+	rsync -a --checksum --delete --exclude=/build $(ECO_DIR)/src.new/ $(ECO_DIR)/src/
+	rm -rf $(ECO_DIR)/src.new
 	touch $@
 
 eco-src: $(ECO_DIR)/src.done
