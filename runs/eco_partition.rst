@@ -9,26 +9,102 @@ Variance floor ECO on the routed partition
 1. Build
 ========
 
-The variance floor (Cowes-LCC specification, section 10) was patched into
-the routed partition by ``make eco-partition`` at commit 4f2c7d2, on the
-frozen partition that ``make DESIGN=lcc_channel THREADS=4 routed handoff
-gds`` had built from the same tree. The views, GDS, counts and slack come
-from ``make eco-handoff eco-gds eco-count eco-slack`` and the proof from
-``make eco-equiv``, all at 4 threads. The method is described in
-Cowes-LCC variance floor ECO, section 4.
+The variance floor (Cowes-LCC specification, section 10) is patched into
+the routed partition of run part-r-10 by ``make eco-partition``, and the
+top of run top-r-15 is re-timed with the result by ``make eco-top``. The
+build of record is run eco-r-9, at commit 0f7772c, whose RTL patch is that
+of commit 76450e3. The views, GDS, counts, slack and proofs come from
+``make eco-handoff eco-gds eco-count eco-slack eco-top eco-equiv``, all at 4
+threads. The method is described in Cowes-LCC variance floor ECO, section 4.
 
-The gate patch compared 36,028 register, clock gate and macro inputs and
-output ports. Of the 62 inputs that differ, 59 are bits 20 to 78 of
-``u_score_unit.wide_product``, which differ only while their clock gate is
-closed and keep their frozen logic. The other three are the result
-registers:
+The patched RTL registers the floor compare. Each flip's best varx is
+compared with ``floor_held``, a copy of ``SNAP_SPARE0`` in the score unit,
+and the winner flag picks one result into ``region_flat``, which the result
+registers read. The gate patch compared 36,028 register, clock gate and
+macro inputs and output ports. Three differ, the data of the result
+registers, and 17 registers are new:
 
 ::
 
-    cone patch:   u_search_ctrl.result_match$_SDFFE_PP0P_/D, 83 new sources: u_score_unit.best_varx ...
-    cone patch: 78 gates added, 8 start gates swept, 118 start nets reused as cone inputs
+    cone patch:   u_search_ctrl.result_match$_SDFFE_PP0P_/D, 1 new sources: u_score_unit.region_flat
+    cone patch: new register u_score_unit.floor_held[0]$_DFF_P_, clocked as u_score_unit.best_update$_SDFF_PP0_
+    cone patch: new register u_score_unit.region_flat$_SDFF_PP0_, clocked as u_score_unit.run_valid[0]$_SDFFE_PP0P_
+    cone patch: 127 gates added (17 of them registers), 6 start gates swept, 63 start nets reused as cone inputs
 
-2. Instances
+2. Attempts
+===========
+
+Run eco-r-1 took the compare of the quantization select's varx straight into
+``match`` and held its paths to two cycles by an exception that had no
+proof. Runs eco-r-2 to eco-r-9 replaced that with a registered compare, and
+each run's change followed from the worst path of the one before, as given
+in the following table. Runs eco-r-2 to eco-r-6 were patches under work
+that were not committed. The slack is the partition's worst ``clk_core``
+setup at the slow corner on the routed patch, before and after the flow's
+routed repair, in the flow's two-corner session.
+
+========= ============================================ ========= ========= ===========================================
+Run       Change                                       Routed    Repaired  Worst path after it
+========= ============================================ ========= ========= ===========================================
+eco-r-1   compare into ``match``, two-cycle exception  -344.8    +7.2      exception without proof
+eco-r-2   registered compare of the select's varx      -201.8    -182.0    select and 8 compare levels, cells placed
+                                                                           towards the result logic
+eco-r-3   one compare a flip, 16-bit compare           -419.8    -390.1    a ripple of 12 gates from ``SNAP_SPARE0``
+eco-r-4   nibble compares                              -481.8    n/a       cells spread between score unit and search
+                                                                           control, 15 fF on x1 gates
+eco-r-5   each new gate at the mean of its drivers     -245.3    -229.2    the 90 µm from ``SNAP_SPARE0`` inside the
+                                                                           compare
+eco-r-6   ``floor_held`` copy, new registers at the    -124.4    n/a       ``thresh_q`` to ``result_mirror``, floor
+          centre of their unit                                             gates drawn towards ``region_flat``
+eco-r-7   new registers left out of a gate's mean      -47.0     -4.6      top re-timed -11.5 ps at ``thresh_q[4]``
+eco-r-8   threshold budget +40 ps in the ECO's repair  n/a       -3.2      sign-off: 33 nets with partial parasitics,
+                                                                           36 pins over the slew limit
+eco-r-9   escaped names, repair of long nets           -81.8     -4.6      none
+========= ============================================ ========= ========= ===========================================
+
+The repaired figures of the two-corner session differ from the slack that
+is read one corner a session, as sign-off reads it (section 4), because
+the session holds one reference register for both corners, and from run
+eco-r-8 on they count the threshold budget of the ECO's repair. In runs
+eco-r-2 and eco-r-5 the repair set the floor's end apart as far behind all
+others and did not work on it. Where a figure reads n/a it was not read,
+because the next patch was already under way.
+
+The partition's paths from ``thresh_q`` pass the new gates in front of the
+result registers, and in run eco-r-7 they lost up to 42 ps against the
+frozen partition. The top reads those paths through the arcs of the
+partition's Liberty view, and re-timed with the ECO views it missed setup
+by 11.5 ps at ``u_channel2/thresh_q[4]``. The ECO's own constraints
+(``eco/lcc_channel.sdc``) raise the threshold budget from 205 to 245 ps
+for the ECO's repair stages only, and the views, slack reports and
+sign-off keep the frozen budget. Run eco-r-9 reads the paths out of
+``thresh_q`` as given in the following table (ps, slow corner, frozen
+budget).
+
+================ ========== ==========
+Port             part-r-10  eco-r-9
+================ ========== ==========
+``thresh_q[0]``  +40.3      +47.2
+``thresh_q[1]``  +32.8      +48.2
+``thresh_q[2]``  +59.5      +48.4
+``thresh_q[3]``  +71.5      +53.5
+``thresh_q[4]``  +75.0      +61.2
+``thresh_q[5]``  +66.9      +58.2
+``thresh_q[6]``  +103.9     +82.5
+``thresh_q[7]``  +185.8     +158.3
+================ ========== ==========
+
+In run eco-r-8 sign-off read 33 nets with partial parasitics and 36 pins
+over the 320 ps slew limit. The new registers had been created with their
+brackets unescaped, while the frozen database keeps the escaped names that
+it read from the netlist, so sign-off did not find their pins on the
+nets. The snapshot's frozen inverters (INVx1) drove the new 90 µm nets to
+``floor_held``. Run eco-r-9 names new cells as the frozen database does,
+and after routing runs ``repair_design`` on the extracted wires, which
+resized 17 drivers and added 17 buffers, and routes their nets again.
+Sign-off then passed parasitics and electrical.
+
+3. Instances
 ============
 
 The instances of the ECO build are compared with the frozen layout, fill
@@ -38,102 +114,96 @@ aside and taps included, in the following table (``make eco-count``).
 Figure                              Count
 =================================== ==========
 Instances of the frozen partition   74,882
-Instances of the ECO build          74,952
-Added                               78
-Removed                             8
-Changed master                      10
-Changed connection                  3
-Changed in all                      99 (0.132%)
+Instances of the ECO build          75,028
+Added                               152
+Removed                             6
+Changed master                      31
+Changed connection                  4
+Changed in all                      193 (0.258%)
 =================================== ==========
 
-The ten changed masters are threshold and size swaps of the routed repair
-on the result path, and the three changed connections are the data pins of
-the result registers. The limit is 1% of the frozen instances. A copy of
-the ECO's DEF with 1,000 inverters resized read 1.464% and failed, and a
-DEF cut off inside its components failed as unreadable.
+The added cells are the 127 gates and registers of the patch, the 17
+buffers of the electrical repair and 8 cells of the routed repair. The
+changed masters are the 17 resized snapshot drivers and threshold and size
+swaps of the routed repair. The changed connections are the data pins of
+the three result registers and the output of a register that gained a hold
+buffer. The limit is 1% of the frozen instances. A copy of an ECO DEF with
+1,000 inverters resized read 1.464% and failed, and a DEF cut off inside
+its components failed as unreadable.
 
-3. Timing
+4. Timing
 =========
-
-The paths from the quantization select, the winner flag, the stored varx
-and ``SNAP_SPARE0`` to the three result registers have two core cycles in
-the ECO's constraints (the ECO sources' notes, section 4.3). The first
-build timed them as single-cycle paths, and the routed repair stopped at
--344.8 ps with the compare and its select 15 gates deep. With the two-cycle
-paths the patch stage read -51.1 ps on the result registers. The routed
-repair mended that with 14 threshold and size swaps, and added no buffer.
 
 Routed slack is compared in the following table, read one corner a session
 on the extraction that sign-off makes (``make eco-slack``).
 
 ============================== ============ ============
-Path group                     Frozen       ECO
+Path group                     part-r-10    eco-r-9
 ============================== ============ ============
-``clk_core`` setup, slow       +8.01 ps     +7.16 ps
-``clk_core`` hold, slow        +24.08 ps    +24.08 ps
-``clk_core`` hold, fast        +9.56 ps     +9.57 ps
-``clk_ring`` setup, slow       +1,128.56 ps +1,125.94 ps
-``clk_ring`` hold, fast        +11.14 ps    +11.19 ps
-Bounded crossings, slow        +519.17 ps   +519.06 ps
+``clk_core`` setup, slow       +8.01 ps     +8.01 ps
+``clk_core`` hold, slow        +24.08 ps    +20.32 ps
+``clk_core`` hold, fast        +9.56 ps     +5.40 ps
+``clk_ring`` setup, slow       +1,128.56 ps +1,128.49 ps
+``clk_ring`` hold, fast        +11.14 ps    +11.11 ps
+Bounded crossings, slow        +519.17 ps   +519.15 ps
 ============================== ============ ============
 
-4. Routing
+The worst setup end is the frozen partition's own
+(``u_cam_builder.u_decimator.product_even_grad[22]``). The top of run
+top-r-15, re-timed with the views of eco-r-9 one corner a session
+(``make eco-top-slack``), reads +11.66 ps setup at the slow corner and
++9.88 ps hold at the fast corner, against +11.66 ps and +9.87 ps with the
+frozen views. Its layout is unchanged.
+
+5. Routing
 ==========
 
-Of 213 nets whose pins changed, 125 had wires, which were destroyed. The
-incremental global route and one detailed route call left no violation,
-and the fill stage read 0 router violations, 0 wiring faults and 0 antenna
-violations. The new cells moved at most 2.3 µm in legalizing, while every
-frozen cell was locked. The routed repair then widened the inverter
-``_073701_`` on the result path, and its legalizing moved that cell by one
-site (0.054 µm), which the ECO's frozen table lists. The outline, pins and
-macros are unchanged.
+Of 203 nets whose pins changed, 68 had wires, which were destroyed. The
+incremental global route and one detailed route call left no violation.
+The electrical repair's 18 nets were routed again in one call without a
+violation, and the fill stage read 0 router violations, 0 wiring faults and
+0 antenna violations. The new cells were placed while every frozen cell
+was locked. The routed repair then resized cells on the threshold path and
+at the snapshot, and its legalizing moved five frozen cells by one or two
+sites, which the ECO's frozen table lists with the six removed gates. The
+outline, pins and macros are unchanged.
 
-5. Equivalence
+6. Equivalence
 ==============
 
 ``make eco-equiv`` proved the ECO netlist equal to the patched RTL in two
-steps. The patched RTL against its own synthesis passed in 40 s. That
-synthesis against the ECO netlist passed register by register in 17 s,
+steps. The patched RTL against its own synthesis passed, and that
+synthesis against the ECO netlist passed register by register in 22 s,
 with 14,395 registers behind clock gates loading their own output while the
 gate is closed.
 
-The first ECO build chose its reused nets over 2,048 random patterns. Its
-second step failed at the data of ``result_match``, ``result_live`` and
-``result_mirror``, at a frozen net that agreed with the new one in every
-pattern but not in every state. The patch now compares 65,536 patterns, and
-the rebuilt ECO passed. With the frozen netlist in place of the ECO
-netlist, the same step fails at exactly those three registers. A direct
-proof of the ECO netlist against the patched RTL, with the hints of the
-patched synthesis, ended without an answer after 300 s, and after 944 s at
-one thread, which is why the proof has two steps.
+Sign-off compares the layout with ``files.synth``. A whole synthesis of the
+patched RTL restructured the lanes' multipliers, and in run eco-r-1 sign-off
+left 120 product registers undecided against it. ``files.synth`` is now
+the frozen synthesis netlist with a gate patch made against it from the
+same patched synthesis (Cowes-LCC variance floor ECO, section 4.5), which
+adds 127 cells, moves 3 pins and removes 5 cells.
 
-6. Sign-off
+The cone patch took different gates on each run with the same inputs,
+because cell pins were walked in the order of a Python set. The pins now
+keep their LEF order and equal nets are chosen by name as well, and two
+runs under different hash seeds wrote the same patch.
+
+7. Sign-off
 ===========
 
-``signoff run signoff/lcc_channel_eco.toml -j 4`` was run on this build.
-Every group that had ended when this record was written passed, but for
-equivalence with the patched synthesis, which gave no answer:
+Sign-off of this build is recorded in the sign-off runs' record.
 
-::
-
-    ERROR equiv        5 of 6 items passed, 3020 s
-            error registers: 120 of 15148 registers' next states are undecided: g_lane[0].u_mac_lane.product_xy[10], ...
-
-The 120 registers are products of the multiply-accumulate lanes, which the
-ECO does not touch. Their gates in the ECO netlist are the frozen
-synthesis's, and those of the patched synthesis came out in another
-structure, so the check cannot pair the two multipliers. The two-step proof
-of section 5 covers them. The groups that passed are design, bench,
-coverage, structure, crossings, frozen (9 changes excepted), placement,
-size, grid, routing, macros and lvs. The others had not ended.
-
-7. Not checked
+8. Not checked
 ==============
 
-The two-cycle paths of section 3 rest on the score unit's state machine
-and the snapshot logic as read, and no formal proof or timed simulation
-covers them. The bench of the ECO's sign-off joins the frozen runs
-``wrong_view`` and ``r8_reset`` into one run, because the two floor runs
-would make thirteen. The hand-off views of the ECO were written but not
-read by the top.
+The 17 new registers are plain flip-flops out of the scan chains, so their
+state is neither loaded nor observed in scan shift. ``floor_held`` equals
+``SNAP_SPARE0`` from the edge after the snapshot loads, which rests on the
+search taking more than two cycles from its start to the score unit's done
+state, as the RTL reads. The bench compares every result with the model,
+so a result read before the copy followed the snapshot would show as a
+mismatch where a run wrote a new floor, but no assertion checks the margin
+itself. The bench of the ECO's
+sign-off joins the frozen runs ``wrong_view`` and ``r8_reset`` into one
+run, because the two floor runs would make thirteen.

@@ -66,6 +66,14 @@ top-r-13  RTL abd6233    route       n/a     n/a     n/a     0         1        
 top-r-14  RTL abd6233    routed      +12.3   0       +10.6   0         0         n/a        11.8%  ``outline_reshape.rst``
 top-r-15  RTL abd6233    routed      +11.7   0       +9.9    0         0         n/a        n/a    ``outline_reshape.rst``
 eco-r-1   ECO 4f2c7d2    routed      +7.2    0       +9.6    0         0         n/a        n/a    ``eco_partition.rst``
+eco-r-2   ECO, uncommit. routed      -182.0  -182.0  n/a     0         0         n/a        n/a    ``eco_partition.rst``
+eco-r-3   ECO, uncommit. routed      -390.1  -390.1  n/a     0         0         n/a        n/a    ``eco_partition.rst``
+eco-r-4   ECO, uncommit. routed      -481.8  n/a     n/a     0         0         n/a        n/a    ``eco_partition.rst``
+eco-r-5   ECO, uncommit. routed      -229.2  -229.2  n/a     0         0         n/a        n/a    ``eco_partition.rst``
+eco-r-6   ECO, uncommit. routed      -124.4  n/a     n/a     0         0         n/a        n/a    ``eco_partition.rst``
+eco-r-7   ECO 3a56d81    routed      +8.0    0       +5.7    0         0         n/a        n/a    ``eco_partition.rst``
+eco-r-8   ECO ee4bbb4    routed      +8.0    0       +5.7    0         0         n/a        n/a    ``eco_partition.rst``
+eco-r-9   ECO 0f7772c    routed      +8.0    0       +5.4    0         0         n/a        n/a    ``eco_partition.rst``
 ========= ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
 
 The placeholder netlist had the partition's ports, its twenty macros and
@@ -107,7 +115,12 @@ their slack read one corner a session.
 
 Run eco-r-1 is the variance floor ECO patched into a routed partition
 built as part-r-10 was, from the RTL of abd6233 with the ECO's patch
-(``eco_partition.rst``); it is not signed off.
+(``eco_partition.rst``); it is not signed off. Runs eco-r-2 to eco-r-9 are
+the ECO with the registered floor compare on part-r-10. The figures of
+eco-r-2 to eco-r-6 are the flow's two-corner session after the routed
+repair, or after routing where no repair was read, and those of eco-r-7
+to eco-r-9 are read one corner a session. Run eco-r-9 is the ECO build of
+record.
 
 Runs top-r-10 and top-r-11 are the top with the partition's supply pins in
 pieces and the five-strap mesh, the second with the routed repair's wider
