@@ -215,6 +215,89 @@ foreach inst $added {
         [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
+# ---- Clock leaves -------------------------------------------------------------
+
+# The patch hangs every new register on the clock net of one register of
+# the same clock, and that leaf buffer would take them all. Each new
+# register moves to the leaf net of the nearest frozen register under the
+# same root of the tree (a port or a clock gate), at most two new registers
+# a leaf.
+set new_per_leaf 2
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && $net ne ""} { return $net }
+        }
+    }
+    return ""
+}
+
+proc clock_root {net} {
+    if {[info exists ::root_of($net)]} { return $::root_of($net) }
+    set start $net
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} break
+        set input [clock_input [$driver getInst]]
+        if {$input eq ""} break
+        set net $input
+    }
+    set ::root_of($start) $net
+    return $net
+}
+
+set leaf_loads [dict create]
+set candidates {}
+set roots [dict create]
+foreach inst $added {
+    if {![dict exists $new_registers $inst]} continue
+    dict set roots [clock_root [[$inst findITerm CLK] getNet]] 1
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_registers $inst] || ![[$inst getMaster] isSequential]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || $clock eq ""} continue
+    set net [$clock getNet]
+    if {$net eq "NULL" || $net eq "" || ![dict exists $roots [clock_root $net]]} continue
+    lappend candidates [list $inst $net [clock_root $net]]
+}
+
+set moved_clocks 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $new_registers]] {
+    set clock [$inst findITerm CLK]
+    set root [clock_root [$clock getNet]]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach candidate $candidates {
+        lassign $candidate other net other_root
+        if {$other_root ne $root} continue
+        if {[dict exists $leaf_loads $net] && [dict get $leaf_loads $net] >= $new_per_leaf} continue
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "eco: no leaf net of the clock tree for [$inst getName]" }
+    dict incr leaf_loads $best
+    set old [$clock getNet]
+    if {$old ne $best} {
+        dict set touched [plain [$old getName]] $old
+        $clock disconnect
+        $clock connect $best
+        incr moved_clocks
+    }
+    dict set touched [plain [$best getName]] $best
+    puts [format "eco: %s clocked from %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+puts "eco: $moved_clocks new registers moved to other leaf nets"
+
 # ---- Routing ----------------------------------------------------------------
 
 # Every net whose pins changed loses its wires and is routed again from new

@@ -29,7 +29,7 @@ lcc_top,exceptions,8
 lcc_top,hold_slack_ns,0.00987
 lcc_top,max_delays_ns,0.709
 lcc_top,period_ns,0.709
-lcc_top,power_mw,15.3284
+lcc_top,power_mw,777.447
 lcc_top,search_lane_cycles,4.93753e+06
 lcc_top,setup_slack_ns,0.012026
 lcc_top,synth_cells,16172

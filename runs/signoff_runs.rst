@@ -28,6 +28,8 @@ top-s-1   lcc_top       top-r-14 (RTL abd6233)      stopped, electrical failed >
 part-s-3  lcc_channel   part-r-10 (RTL abd6233)     stopped by another job     16 min
 top-s-2   lcc_top       top-r-15 (RTL abd6233)      FAIL, 28 passed, 1 failed  97 min
 part-s-4  lcc_channel   part-r-10 (RTL abd6233)     PASS, 28 passed            75 min
+ms-4      lcc_channel   part-r-10 (RTL abd6233)     PASS, 28 passed            49 min
+ms-4      lcc_top       top-r-15 (RTL abd6233)      PASS, 29 passed            82 min
 ========= ============= =========================== ========================== ===========
 
 Runs named ms are those of ``make signoff``, which rebuilt both levels from
@@ -495,5 +497,79 @@ make targets, apart from the sign-off runs, and all passed:
     flat_timing                 pass (runs/checks_flat_timing.rst)
     clock_tree                  reported (runs/checks_clock_tree.rst)
 
-No whole ``make signoff`` from a clean clone has been run on this outline,
-so the closure record of the outline change is still to come.
+These were not a whole ``make signoff`` from a clean clone. That run,
+ms-4, follows in section 8.
+
+8. make signoff, run ms-4
+=========================
+
+Run ms-4 is ``make signoff`` at commit c7e67e8, in a clean clone beside
+the project checkout, so that the lock check applied, with 8 threads. It
+rebuilt both levels from their sources, and the builds equal part-r-10 and
+top-r-15 (the same stage keys, and byte-identical final DEFs).
+Every step passed, in 173 minutes:
+
+::
+
+    build_partition      pass    461s
+    build_top            pass    403s
+    signoff_partition    pass   2944s
+    signoff_top          pass   4922s
+    ir_sum               pass      0s
+    slack_part           pass     53s
+    slack_top            pass     36s
+    floorplan_part       pass      8s
+    targets_part         pass     36s
+    targets_top          pass     29s
+    bumps_top            pass      0s
+    scan_part            pass    119s
+    scan_top             pass    241s
+    verdict_path         pass     28s
+    equiv_part           pass     33s
+    equiv_top            pass      9s
+    bench_4state         pass      1s
+    flat_timing          pass    917s
+    clock_tree           pass    112s
+    0 failed
+
+The two sign-off runs ended as follows:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS lcc_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  ir           2 of 2 items passed, 2693 s
+    SIGNOFF PASS lcc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of both runs are given in the following table. The
+partition's equal those of part-s-4.
+
+============================== ===================== =====================
+Figure                         lcc_channel           lcc_top
+============================== ===================== =====================
+Setup, func, slow              +8.0 ps               +12.0 ps
+Hold, func, fast               +9.6 ps               +9.9 ps
+Power, typical, workload       127.0 mW              777.4 mW (762.1 mW
+                                                     in the partitions)
+Static drop, VDD and VSS       0.755%, 0.727%        1.240%, 1.874%
+Die area                       38,168 µm²            278,690 µm²
+Placed cells                   72,862                21,921
+Mutants killed                 90%                   93.3%
+Deck DRC                       0 (80 windows)        0 (574 of 2,867)
+============================== ===================== =====================
+
+The top's drop is well above the 0.79% and 0.78% of run top-s-2. There the
+levels check had found no passed run of the partition, and the top's power
+counted its own 15.3 mW alone. In ms-4 each partition counts with its own
+run's 127.0 mW, and the worst drop is 13.1 mV of VSS at
+``clkbuf_0_clk_core`` (395.6, 0.5 µm), near the south edge, against the
+top's share of 2%. The drop sum (``make check-ir-sum``) is 1.996% of VDD
+and 2.602% of VSS, against 3% per rail. Flat timing read setup +8.05 ps at
+the slow corner and hold +9.57 ps at the fast corner in ``func``, as on the
+closure builds. ``runs/signoff.csv`` holds the recorded figures of ms-4.
+
+The databases of ms-4 are the starting point of the variance floor ECO,
+and commit c7e67e8 is the pre-ECO baseline. ``make signoff`` has since
+moved on to build and sign off the ECO, so the baseline run is repeated by
+checking out that commit.

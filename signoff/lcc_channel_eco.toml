@@ -20,16 +20,16 @@ gds   = "build/eco/lcc_channel/final.gds"
 # The ECO starts from the routed frozen partition. Its outline, pins, ports
 # and every placed cell, the macros among them, stay as they were, with two
 # kinds of exception. The first six cells are gates of the old result logic
-# that the patch left without a load, which the ECO removes. The other five
-# moved by one or two sites (54 or 108 nm) when the routed repair legalized
-# cells that it had resized, on the threshold path and the floor's inputs.
+# that the patch left without a load, which the ECO removes. The other three
+# moved by one site (54 nm) when the routed repair legalized cells that it
+# had resized at the snapshot's drivers.
 [frozen]
 start  = "build/flow/lcc_channel/final.def"
 keep   = ["outline", "pins", "pin_order", "ports", "placement"]
 layers = ["M6", "M7", "M8", "M9"]
 except = ["_104398_", "_092786_", "rebuffer3962", "_093574_", "_092787_", "_085193_",
-          "_068836_", "_079999_", "_085191_", "hold17013", "output8050"]
-reason = "gates of the old result logic that the variance floor patch left without a load, removed by the ECO, and five cells moved by one or two sites when the routed repair legalized the cells that it resized"
+          "_068836_", "_079999_", "hold17013"]
+reason = "gates of the old result logic that the variance floor patch left without a load, removed by the ECO, and three cells moved by one site when the routed repair legalized the cells that it resized"
 
 [[macro]]
 name = "fakeram_256x64"
