@@ -221,7 +221,7 @@ foreach inst $added {
 # the same clock, and that leaf buffer would take them all. Each new
 # register moves to the leaf net of the nearest frozen register under the
 # same root of the tree (a port or a clock gate), at most two new registers
-# a leaf.
+# a leaf, where a leaf net drives register clock pins alone.
 set new_per_leaf 2
 
 proc clock_input {inst} {
@@ -257,12 +257,34 @@ foreach inst $added {
     if {![dict exists $new_registers $inst]} continue
     dict set roots [clock_root [[$inst findITerm CLK] getNet]] 1
 }
+# A leaf net drives register clock pins alone. Clock gates are sequential
+# cells too, and their clock pins stand on nets high in the tree, which
+# would clock a new register up to 200 ps early.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    expr {[$master isSequential] && ![string match ICG* [$master getName]]}
+}
+
+proc is_leaf {net} {
+    if {[info exists ::leaf_of($net)]} { return $::leaf_of($net) }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![is_register [$iterm getInst]]} {
+            set leaf 0
+            break
+        }
+    }
+    set ::leaf_of($net) $leaf
+    return $leaf
+}
+
 foreach inst [$block getInsts] {
-    if {[dict exists $new_registers $inst] || ![[$inst getMaster] isSequential]} continue
+    if {[dict exists $new_registers $inst] || ![is_register $inst]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || $clock eq ""} continue
     set net [$clock getNet]
-    if {$net eq "NULL" || $net eq "" || ![dict exists $roots [clock_root $net]]} continue
+    if {$net eq "NULL" || $net eq "" || ![dict exists $roots [clock_root $net]] || ![is_leaf $net]} continue
     lappend candidates [list $inst $net [clock_root $net]]
 }
 

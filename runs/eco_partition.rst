@@ -12,7 +12,7 @@ Variance floor ECO on the routed partition
 The variance floor (Cowes-LCC specification, section 10) is patched into
 the routed partition of run part-r-10 by ``make eco-partition``, and the
 top of run top-r-15 is re-timed with the result by ``make eco-top``. The
-build of record is run eco-r-9, at commit 0f7772c, whose RTL patch is that
+build of record is run eco-r-10, at commit 8b82db1, whose RTL patch is that
 of commit 76450e3. The views, GDS, counts, slack and proofs come from
 ``make eco-handoff eco-gds eco-count eco-slack eco-top eco-equiv``, all at 4
 threads. The method is described in Cowes-LCC variance floor ECO, section 4.
@@ -36,7 +36,7 @@ registers, and 17 registers are new:
 
 Run eco-r-1 took the compare of the quantization select's varx straight into
 ``match`` and held its paths to two cycles by an exception that had no
-proof. Runs eco-r-2 to eco-r-9 replaced that with a registered compare, and
+proof. Runs eco-r-2 to eco-r-10 replaced that with a registered compare, and
 each run's change followed from the worst path of the one before, as given
 in the following table. Runs eco-r-2 to eco-r-6 were patches under work
 that were not committed. The slack is the partition's worst ``clk_core``
@@ -59,7 +59,9 @@ eco-r-6   ``floor_held`` copy, new registers at the    -124.4    n/a       ``thr
 eco-r-7   new registers left out of a gate's mean      -47.0     -4.6      top re-timed -11.5 ps at ``thresh_q[4]``
 eco-r-8   threshold budget +40 ps in the ECO's repair  n/a       -3.2      sign-off: 33 nets with partial parasitics,
                                                                            36 pins over the slew limit
-eco-r-9   escaped names, repair of long nets           -81.8     -4.6      none
+eco-r-9   escaped names, repair of long nets           -81.8     -4.6      sign-off: clock slew 134.5 ps at the new
+                                                                           registers, all on one leaf net
+eco-r-10  new registers spread over clock leaves       -82.0     -4.6      none
 ========= ============================================ ========= ========= ===========================================
 
 The repaired figures of the two-corner session differ from the slack that
@@ -77,21 +79,21 @@ partition's Liberty view, and re-timed with the ECO views it missed setup
 by 11.5 ps at ``u_channel2/thresh_q[4]``. The ECO's own constraints
 (``eco/lcc_channel.sdc``) raise the threshold budget from 205 to 245 ps
 for the ECO's repair stages only, and the views, slack reports and
-sign-off keep the frozen budget. Run eco-r-9 reads the paths out of
+sign-off keep the frozen budget. Run eco-r-10 reads the paths out of
 ``thresh_q`` as given in the following table (ps, slow corner, frozen
 budget).
 
 ================ ========== ==========
-Port             part-r-10  eco-r-9
+Port             part-r-10  eco-r-10
 ================ ========== ==========
-``thresh_q[0]``  +40.3      +47.2
-``thresh_q[1]``  +32.8      +48.2
-``thresh_q[2]``  +59.5      +48.4
-``thresh_q[3]``  +71.5      +53.5
-``thresh_q[4]``  +75.0      +61.2
-``thresh_q[5]``  +66.9      +58.2
-``thresh_q[6]``  +103.9     +82.5
-``thresh_q[7]``  +185.8     +158.3
+``thresh_q[0]``  +40.3      +60.0
+``thresh_q[1]``  +32.8      +54.7
+``thresh_q[2]``  +59.5      +53.2
+``thresh_q[3]``  +71.5      +65.9
+``thresh_q[4]``  +75.0      +64.3
+``thresh_q[5]``  +66.9      +56.2
+``thresh_q[6]``  +103.9     +95.0
+``thresh_q[7]``  +185.8     +168.9
 ================ ========== ==========
 
 In run eco-r-8 sign-off read 33 nets with partial parasitics and 36 pins
@@ -104,6 +106,15 @@ and after routing runs ``repair_design`` on the extracted wires, which
 resized 17 drivers and added 17 buffers, and routes their nets again.
 Sign-off then passed parasitics and electrical.
 
+In run eco-r-9 sign-off read a clock slew of 134.5 ps at the typical
+corner on the new registers' clock pins, against 60 ps, with 26 pins over.
+The patch had hung all 16 copies of the floor on the leaf net of one
+register, and ``region_flat`` on that of another. Run eco-r-10 moves each
+new register, once placed, to the leaf net of the nearest frozen register
+under the same root of the tree, two new registers at most a leaf. The 17
+registers now hang on nine leaf nets, 1.0 to 27.9 µm from the register
+whose leaf each takes.
+
 3. Instances
 ============
 
@@ -114,20 +125,18 @@ aside and taps included, in the following table (``make eco-count``).
 Figure                              Count
 =================================== ==========
 Instances of the frozen partition   74,882
-Instances of the ECO build          75,028
-Added                               152
+Instances of the ECO build          75,020
+Added                               144
 Removed                             6
-Changed master                      31
-Changed connection                  4
-Changed in all                      193 (0.258%)
+Changed master                      28
+Changed connection                  3
+Changed in all                      181 (0.242%)
 =================================== ==========
 
-The added cells are the 127 gates and registers of the patch, the 17
-buffers of the electrical repair and 8 cells of the routed repair. The
-changed masters are the 17 resized snapshot drivers and threshold and size
-swaps of the routed repair. The changed connections are the data pins of
-the three result registers and the output of a register that gained a hold
-buffer. The limit is 1% of the frozen instances. A copy of an ECO DEF with
+The added cells are the 127 gates and registers of the patch and the 17
+buffers of the electrical repair. The changed masters are the 17 resized
+snapshot drivers and threshold and size swaps of the routed repair. The
+changed connections are the data pins of the three result registers. The limit is 1% of the frozen instances. A copy of an ECO DEF with
 1,000 inverters resized read 1.464% and failed, and a DEF cut off inside
 its components failed as unreadable.
 
@@ -138,19 +147,19 @@ Routed slack is compared in the following table, read one corner a session
 on the extraction that sign-off makes (``make eco-slack``).
 
 ============================== ============ ============
-Path group                     part-r-10    eco-r-9
+Path group                     part-r-10    eco-r-10
 ============================== ============ ============
 ``clk_core`` setup, slow       +8.01 ps     +8.01 ps
-``clk_core`` hold, slow        +24.08 ps    +20.32 ps
-``clk_core`` hold, fast        +9.56 ps     +5.40 ps
-``clk_ring`` setup, slow       +1,128.56 ps +1,128.49 ps
-``clk_ring`` hold, fast        +11.14 ps    +11.11 ps
+``clk_core`` hold, slow        +24.08 ps    +24.08 ps
+``clk_core`` hold, fast        +9.56 ps     +9.47 ps
+``clk_ring`` setup, slow       +1,128.56 ps +1,128.25 ps
+``clk_ring`` hold, fast        +11.14 ps    +11.12 ps
 Bounded crossings, slow        +519.17 ps   +519.15 ps
 ============================== ============ ============
 
 The worst setup end is the frozen partition's own
 (``u_cam_builder.u_decimator.product_even_grad[22]``). The top of run
-top-r-15, re-timed with the views of eco-r-9 one corner a session
+top-r-15, re-timed with the views of eco-r-10 one corner a session
 (``make eco-top-slack``), reads +11.66 ps setup at the slow corner and
 +9.88 ps hold at the fast corner, against +11.66 ps and +9.87 ps with the
 frozen views. Its layout is unchanged.
@@ -158,14 +167,15 @@ frozen views. Its layout is unchanged.
 5. Routing
 ==========
 
-Of 203 nets whose pins changed, 68 had wires, which were destroyed. The
+Of 203 nets whose pins changed, and the nine clock leaf nets that the new
+registers joined, 76 had wires, which were destroyed. The
 incremental global route and one detailed route call left no violation.
 The electrical repair's 18 nets were routed again in one call without a
 violation, and the fill stage read 0 router violations, 0 wiring faults and
 0 antenna violations. The new cells were placed while every frozen cell
 was locked. The routed repair then resized cells on the threshold path and
-at the snapshot, and its legalizing moved five frozen cells by one or two
-sites, which the ECO's frozen table lists with the six removed gates. The
+at the snapshot, and its legalizing moved three frozen cells by one
+site, which the ECO's frozen table lists with the six removed gates. The
 outline, pins and macros are unchanged.
 
 6. Equivalence
@@ -173,7 +183,7 @@ outline, pins and macros are unchanged.
 
 ``make eco-equiv`` proved the ECO netlist equal to the patched RTL in two
 steps. The patched RTL against its own synthesis passed, and that
-synthesis against the ECO netlist passed register by register in 22 s,
+synthesis against the ECO netlist passed register by register in 26 s,
 with 14,395 registers behind clock gates loading their own output while the
 gate is closed.
 
