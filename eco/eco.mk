@@ -172,8 +172,14 @@ ECO_HANDOFF       := $(ECO_BUILD)/handoff
 ECO_VIEW_CORNERS  := slow typical fast
 ECO_SLACK_CORNERS := slow fast
 
-$(ECO_HANDOFF)/$(ECO_DESIGN)_%.lib: $(ECO_BUILD)/final.odb flow/handoff.tcl $(wildcard $(FLOW_HOOKS)/handoff.tcl)
+# The views are written from the extraction that sign-off makes, which the
+# ECO's repair reads too: on the flow's own extraction the ECO's worst
+# path read -4.7 ps, and the slow view's minimum period 713.7 ps, over the
+# 709 ps that the top checks at each partition clock pin.
+$(ECO_HANDOFF)/$(ECO_DESIGN)_%.lib: $(ECO_BUILD)/final.odb $(call ECO_SPEF,final) flow/handoff.tcl \
+                                    $(wildcard $(FLOW_HOOKS)/handoff.tcl)
 	@mkdir -p $(@D)
+	cmp -s $(call ECO_SPEF,final) $(ECO_BUILD)/final.spef || cp $(call ECO_SPEF,final) $(ECO_BUILD)/final.spef
 	STAGE=handoff CORNER=$* $(ECO_VIEW_ENV) SDC_DRIVERS=0 \
 	    $(PNR_COMMAND) -log $(@D)/$*.log flow/handoff.tcl > /dev/null || (tail -20 $(@D)/$*.log; exit 1)
 

@@ -220,9 +220,9 @@ foreach inst $added {
 # The patch hangs every new register on the clock net of one register of
 # the same clock, and that leaf buffer would take them all. Each new
 # register moves to the leaf net of the nearest frozen register under the
-# same root of the tree (a port or a clock gate), at most two new registers
-# a leaf, where a leaf net drives register clock pins alone.
-set new_per_leaf 2
+# same root of the tree (a port or a clock gate), at most three new
+# registers a leaf.
+set new_per_leaf 3
 
 proc clock_input {inst} {
     foreach iterm [$inst getITerms] {
@@ -251,41 +251,43 @@ proc clock_root {net} {
 }
 
 set leaf_loads [dict create]
+set leaf_seen [dict create]
 set candidates {}
 set roots [dict create]
 foreach inst $added {
     if {![dict exists $new_registers $inst]} continue
     dict set roots [clock_root [[$inst findITerm CLK] getNet]] 1
 }
-# A leaf net drives register clock pins alone. Clock gates are sequential
-# cells too, and their clock pins stand on nets high in the tree, which
-# would clock a new register up to 200 ps early.
-proc is_register {inst} {
-    set master [$inst getMaster]
-    expr {[$master isSequential] && ![string match ICG* [$master getName]]}
-}
-
+# A leaf net is driven by a buffer of the tree and feeds flip-flops alone.
+# Nets that feed buffers or clock gates stand higher in the tree, and
+# clocked a new register up to 200 ps early. The distance is taken to the
+# leaf's buffer, which sets the new wire's length.
 proc is_leaf {net} {
     if {[info exists ::leaf_of($net)]} { return $::leaf_of($net) }
     set leaf 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set leaf 0
+    }
     foreach iterm [$net getITerms] {
+        if {!$leaf} break
         if {[$iterm isOutputSignal]} continue
-        if {![is_register [$iterm getInst]]} {
-            set leaf 0
-            break
-        }
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} { set leaf 0 }
     }
     set ::leaf_of($net) $leaf
     return $leaf
 }
 
 foreach inst [$block getInsts] {
-    if {[dict exists $new_registers $inst] || ![is_register $inst]} continue
+    if {[dict exists $new_registers $inst] || ![[$inst getMaster] isSequential]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || $clock eq ""} continue
     set net [$clock getNet]
-    if {$net eq "NULL" || $net eq "" || ![dict exists $roots [clock_root $net]] || ![is_leaf $net]} continue
-    lappend candidates [list $inst $net [clock_root $net]]
+    if {$net eq "NULL" || $net eq "" || [dict exists $leaf_seen $net]} continue
+    dict set leaf_seen $net 1
+    if {![dict exists $roots [clock_root $net]] || ![is_leaf $net]} continue
+    lappend candidates [list [[$net getFirstOutput] getInst] $net [clock_root $net]]
 }
 
 set moved_clocks 0
