@@ -191,4 +191,7 @@ extraction read before the functional constraints, and ``eco-top-slack``
 fails on a negative slack at either corner. The top's layout files are then
 copies of the frozen top's, and ``top_gds.tcl`` streams its DEF with the ECO
 partition's GDS. Both scripts take each partition view from the ECO build
-folder and stop when one is missing.
+folder and stop when one is missing. The top's ECO sign-off configuration
+reads the frozen top's layout files themselves and has no ``[frozen]``
+table, because the sign-off command stops a frozen check whose start is the
+final layout itself.

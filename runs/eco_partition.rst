@@ -12,7 +12,7 @@ Variance floor ECO on the routed partition
 The variance floor (Cowes-LCC specification, section 10) is patched into
 the routed partition of run part-r-10 by ``make eco-partition``, and the
 top of run top-r-15 is re-timed with the result by ``make eco-top``. The
-build of record is run eco-r-10, at commit 8b82db1, whose RTL patch is that
+build of record is run eco-r-13, at commit 662ba2c, whose RTL patch is that
 of commit 76450e3. The views, GDS, counts, slack and proofs come from
 ``make eco-handoff eco-gds eco-count eco-slack eco-top eco-equiv``, all at 4
 threads. The method is described in Cowes-LCC variance floor ECO, section 4.
@@ -36,7 +36,7 @@ registers, and 17 registers are new:
 
 Run eco-r-1 took the compare of the quantization select's varx straight into
 ``match`` and held its paths to two cycles by an exception that had no
-proof. Runs eco-r-2 to eco-r-10 replaced that with a registered compare, and
+proof. Runs eco-r-2 to eco-r-13 replaced that with a registered compare, and
 each run's change followed from the worst path of the one before, as given
 in the following table. Runs eco-r-2 to eco-r-6 were patches under work
 that were not committed. The slack is the partition's worst ``clk_core``
@@ -61,7 +61,14 @@ eco-r-8   threshold budget +40 ps in the ECO's repair  n/a       -3.2      sign-
                                                                            36 pins over the slew limit
 eco-r-9   escaped names, repair of long nets           -81.8     -4.6      sign-off: clock slew 134.5 ps at the new
                                                                            registers, all on one leaf net
-eco-r-10  new registers spread over clock leaves       -82.0     -4.6      none
+eco-r-10  new registers spread over clock leaves       -82.0     -4.6      slow view's minimum period 713.6 ps,
+                                                                           8 registers on nets of clock gates
+eco-r-11  leaves that feed registers alone             n/a       n/a       clock slew 70.5 ps at ``region_flat``,
+                                                                           67 µm from its leaf
+eco-r-12  leaves by their buffer's distance            n/a       n/a       two registers at 157 ps of insertion,
+                                                                           minimum period 710.4 ps
+eco-r-13  flip-flop leaves by their buffer, three a    n/a       n/a       none; views from sign-off's extraction
+          leaf
 ========= ============================================ ========= ========= ===========================================
 
 The repaired figures of the two-corner session differ from the slack that
@@ -79,21 +86,21 @@ partition's Liberty view, and re-timed with the ECO views it missed setup
 by 11.5 ps at ``u_channel2/thresh_q[4]``. The ECO's own constraints
 (``eco/lcc_channel.sdc``) raise the threshold budget from 205 to 245 ps
 for the ECO's repair stages only, and the views, slack reports and
-sign-off keep the frozen budget. Run eco-r-10 reads the paths out of
+sign-off keep the frozen budget. Run eco-r-13 reads the paths out of
 ``thresh_q`` as given in the following table (ps, slow corner, frozen
 budget).
 
 ================ ========== ==========
-Port             part-r-10  eco-r-10
+Port             part-r-10  eco-r-13
 ================ ========== ==========
-``thresh_q[0]``  +40.3      +60.0
-``thresh_q[1]``  +32.8      +54.7
-``thresh_q[2]``  +59.5      +53.2
-``thresh_q[3]``  +71.5      +65.9
-``thresh_q[4]``  +75.0      +64.3
-``thresh_q[5]``  +66.9      +56.2
-``thresh_q[6]``  +103.9     +95.0
-``thresh_q[7]``  +185.8     +168.9
+``thresh_q[0]``  +40.3      +52.3
+``thresh_q[1]``  +32.8      +53.9
+``thresh_q[2]``  +59.5      +61.6
+``thresh_q[3]``  +71.5      +66.0
+``thresh_q[4]``  +75.0      +64.4
+``thresh_q[5]``  +66.9      +56.3
+``thresh_q[6]``  +103.9     +95.1
+``thresh_q[7]``  +185.8     +169.1
 ================ ========== ==========
 
 In run eco-r-8 sign-off read 33 nets with partial parasitics and 36 pins
@@ -109,11 +116,29 @@ Sign-off then passed parasitics and electrical.
 In run eco-r-9 sign-off read a clock slew of 134.5 ps at the typical
 corner on the new registers' clock pins, against 60 ps, with 26 pins over.
 The patch had hung all 16 copies of the floor on the leaf net of one
-register, and ``region_flat`` on that of another. Run eco-r-10 moves each
-new register, once placed, to the leaf net of the nearest frozen register
-under the same root of the tree, two new registers at most a leaf. The 17
-registers now hang on nine leaf nets, 1.0 to 27.9 µm from the register
-whose leaf each takes.
+register, and ``region_flat`` on that of another. From run eco-r-10 on,
+each new register, once placed, moves to a leaf net of the clock tree under
+the same root (the ``clk_core`` port). In eco-r-10 the candidate nets
+included those of clock gates high in the tree, and eight copies of the
+floor were clocked from 121 to 212 ps, against about 250 ps at the leaves.
+The slow view's minimum period of ``clk_core`` then read 713.6 ps, over the
+709 ps that the top checks at each partition clock pin. Leaves that feed
+flip-flops alone, taken by the distance to the nearest register (eco-r-11),
+left ``region_flat`` 67 µm from its leaf and at 70.5 ps of clock slew at
+the typical corner. Leaves taken by the distance to their buffer but open
+to clock gates (eco-r-12) clocked two copies at 157 ps. Run eco-r-13 takes
+leaves that feed flip-flops alone, by the distance to their buffer, three
+new registers at most a leaf: the 17 registers hang on six leaf nets, at
+324 to 332 ps of insertion and 31.0 to 60.3 ps of slew at the slow corner.
+
+The minimum period of eco-r-12's and eco-r-13's slow views still read 710.4
+and 713.7 ps, and the cause was the extraction: the flow writes its views
+from its own extraction, on which the ECO's worst path read -4.7 ps
+(``u_cam_builder.u_decimator.sig[36]``), while the ECO's repair reads the
+extraction that sign-off makes, on which the same build reads +8.0 ps. The
+ECO's views are now written from sign-off's extraction, and the slow view
+gives 701.0 ps. The frozen partition's views stay as the flow wrote them,
+from its own extraction, where part-r-10 reads +4.1 ps and 704.9 ps.
 
 3. Instances
 ============
@@ -147,19 +172,19 @@ Routed slack is compared in the following table, read one corner a session
 on the extraction that sign-off makes (``make eco-slack``).
 
 ============================== ============ ============
-Path group                     part-r-10    eco-r-10
+Path group                     part-r-10    eco-r-13
 ============================== ============ ============
 ``clk_core`` setup, slow       +8.01 ps     +8.01 ps
 ``clk_core`` hold, slow        +24.08 ps    +24.08 ps
-``clk_core`` hold, fast        +9.56 ps     +9.47 ps
-``clk_ring`` setup, slow       +1,128.56 ps +1,128.25 ps
+``clk_core`` hold, fast        +9.56 ps     +8.73 ps
+``clk_ring`` setup, slow       +1,128.56 ps +1,127.98 ps
 ``clk_ring`` hold, fast        +11.14 ps    +11.12 ps
-Bounded crossings, slow        +519.17 ps   +519.15 ps
+Bounded crossings, slow        +519.17 ps   +519.14 ps
 ============================== ============ ============
 
 The worst setup end is the frozen partition's own
 (``u_cam_builder.u_decimator.product_even_grad[22]``). The top of run
-top-r-15, re-timed with the views of eco-r-10 one corner a session
+top-r-15, re-timed with the views of eco-r-13 one corner a session
 (``make eco-top-slack``), reads +11.66 ps setup at the slow corner and
 +9.88 ps hold at the fast corner, against +11.66 ps and +9.87 ps with the
 frozen views. Its layout is unchanged.
@@ -167,7 +192,7 @@ frozen views. Its layout is unchanged.
 5. Routing
 ==========
 
-Of 203 nets whose pins changed, and the nine clock leaf nets that the new
+Of 203 nets whose pins changed, and the six clock leaf nets that the new
 registers joined, 76 had wires, which were destroyed. The
 incremental global route and one detailed route call left no violation.
 The electrical repair's 18 nets were routed again in one call without a

@@ -75,6 +75,9 @@ eco-r-7   ECO 3a56d81    routed      +8.0    0       +5.7    0         0        
 eco-r-8   ECO ee4bbb4    routed      +8.0    0       +5.7    0         0         n/a        n/a    ``eco_partition.rst``
 eco-r-9   ECO 0f7772c    routed      +8.0    0       +5.4    0         0         n/a        n/a    ``eco_partition.rst``
 eco-r-10  ECO 8b82db1    routed      +8.0    0       +9.5    0         0         n/a        n/a    ``eco_partition.rst``
+eco-r-11  ECO 9422cdb    routed      n/a     n/a     n/a     0         0         n/a        n/a    ``eco_partition.rst``
+eco-r-12  ECO, uncommit. routed      +8.0    0       +7.2    0         0         n/a        n/a    ``eco_partition.rst``
+eco-r-13  ECO 662ba2c    routed      +8.0    0       +8.7    0         0         n/a        n/a    ``eco_partition.rst``
 ========= ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
 
 The placeholder netlist had the partition's ports, its twenty macros and
@@ -116,12 +119,12 @@ their slack read one corner a session.
 
 Run eco-r-1 is the variance floor ECO patched into a routed partition
 built as part-r-10 was, from the RTL of abd6233 with the ECO's patch
-(``eco_partition.rst``); it is not signed off. Runs eco-r-2 to eco-r-10 are
+(``eco_partition.rst``); it is not signed off. Runs eco-r-2 to eco-r-13 are
 the ECO with the registered floor compare on part-r-10. The figures of
 eco-r-2 to eco-r-6 are the flow's two-corner session after the routed
 repair, or after routing where no repair was read, and those of eco-r-7
-to eco-r-10 are read one corner a session. Run eco-r-10 is the ECO build
-of record.
+to eco-r-13 are read one corner a session, where read. Run eco-r-13 is the
+ECO build of record.
 
 Runs top-r-10 and top-r-11 are the top with the partition's supply pins in
 pieces and the five-strap mesh, the second with the routed repair's wider

@@ -11,18 +11,15 @@ patience = 3
 
 [files]
 synth = "build/flow/lcc_top/synth/synth.v"
-def   = "build/eco/lcc_top/final.def"
+def   = "build/flow/lcc_top/final.def"
 gds   = "build/eco/lcc_top/final.gds"
 
-# ---- Frozen layout ------------------------------------------------------------
-
 # The ECO leaves the partition's outline, pins and abstract as they were, so
-# the top's routed database is kept whole and only re-timed with the ECO
-# partition's views. Its GDS takes the ECO partition's.
-[frozen]
-start  = "build/flow/lcc_top/final.def"
-keep   = ["netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+# the top's routed layout is the pre-ECO one, re-timed with the ECO
+# partition's views, and its GDS takes the ECO partition's. The layout files
+# are therefore the pre-ECO top's own. There is no [frozen] table: with the
+# start and the final layout the same file, the check stops with "frozen.start
+# is the final layout itself".
 
 # ---- Macros -----------------------------------------------------------------
 
