@@ -658,9 +658,11 @@ monitor, which updates the threshold average only from results with
 any other failing result. The result also raises ``alarm_score``, and the
 ``not match`` term of the swap rule holds for it.
 
-The score unit compares bits ``[35:20]`` of each flip's best varx with
-``SNAP_SPARE0``, and the winner flag picks one of the two results into the
-register ``region_flat``, which loads on every edge. The winner flag and
+The score unit keeps a copy of ``SNAP_SPARE0`` (``floor_held``, loaded on
+every edge, which equals the snapshot from the edge after it loads),
+compares bits ``[35:20]`` of each flip's best varx with it, and the winner
+flag picks one of the two results into the register ``region_flat``, which
+loads on every edge. The winner flag and
 both best values hold from the edge that enters the score unit's done state
 until the next search, ``done`` rises one edge after that edge, and the
 result registers load one edge later still, so they read the winner's
@@ -669,9 +671,10 @@ match with it. Each compare is built from nibble compares, because the
 floor register stands in search control across the partition and a plain
 16-bit compare maps to a ripple too slow for the cycle.
 
-The ECO adds ``region_flat`` and a few dozen gates near the score unit. The
-new register is not in a scan chain, so the chains of the frozen design
-stay as they are and its state is not shifted. Every other register keeps
+The ECO adds ``region_flat``, the 16 bits of ``floor_held`` and about a
+hundred gates near the score unit. The new registers are not in a scan
+chain, so the chains of the frozen design stay as they are and their state
+is not shifted. Every other register keeps
 its name. No port of ``lcc_channel`` changes, and ``lcc_top`` is not
 touched.
 
