@@ -158,20 +158,21 @@ Corner   Mode   Setup WNS,   Setup WNS,   Hold WNS,   Hold WNS,
                 before ECO   eco-r-13     before ECO  eco-r-13
 ======== ====== ============ ============ =========== ============
 slow     func   +8.05        +8.05        +24.10      +24.10
-slow     shift  +363.29      not measured +30.42      not measured
-fast     func   +133.39      not measured +9.57       not measured
-fast     shift  +484.70      not measured +11.62      not measured
+slow     shift  +363.29      +363.29      +30.42      +30.42
+fast     func   +133.39      +133.39      +9.57       +8.70
+fast     shift  +484.70      +484.70      +11.62      +11.62
 ======== ====== ============ ============ =========== ============
 
-Before the ECO every corner and mode passed with a TNS of 0. With eco-r-13,
-``func`` at the slow corner passed with a TNS of 0, while ``shift`` at the
-slow corner, ``func`` at the fast corner and ``shift`` at the fast corner
-had not finished when these notes were written. Setup in ``func`` at the
-slow corner is worst at ``u_cam_builder.u_decimator.product_even_grad[22]``
-in both builds, inside the partitions, so every boundary path has at least
-this slack. The remaining worst end measured is that of the frozen build.
-The worst setup in ``shift`` is the reset path of section 5, and section 8
-gives each level alone.
+Every corner and mode passed with a TNS of 0 in both builds. Setup in
+``func`` at the slow corner is worst at
+``u_cam_builder.u_decimator.product_even_grad[22]`` in both builds, inside
+the partitions, so every boundary path has at least this slack. The ECO
+moved the worst hold end in ``func`` at the fast corner from the scan input
+of ``u_disp_builder.u_decimator.g_bins[12].odd_sum[17]`` to the scan input
+of ``u_disp_builder.u_decimator.product_odd_valid``, a sink of a leaf net
+that the new registers joined (section 8). The other worst ends measured
+are those of the frozen build. The worst setup in ``shift`` is the reset
+path of section 5, and section 8 gives each level alone.
 
 4. Clocks
 =========
@@ -286,6 +287,7 @@ top       slow     one partition    eco-r-13  519.8 535.6 561.5   41.7
 top       slow     both levels      top-r-15  507.1 532.7 565.0   57.8
 top       slow     both levels      eco-r-13  507.2 532.9 565.0   57.8
 top       fast     both levels      top-r-15  306.1 329.1 353.6   47.5
+top       fast     both levels      eco-r-13  306.1 329.2 353.6   47.5
 ========= ======== ================ ========= ===== ===== ======= ====
 
 The ECO kept the tree and hung the 17 new registers on six leaf nets of
@@ -320,7 +322,7 @@ Path                                    Bound Slack before the ECO      Slack af
 ======================================= ===== ========================= =========================
 Partition reset pin to its synchronizer 100   +98.9 (ms-4)              +98.9 (eco-s-3)
 Top reset port to the partition pins    609   not read                  not read
-Top reset port to the synchronizers     709   +363.29 (part-r-10, flat) not measured
+Top reset port to the synchronizers     709   +363.29 (part-r-10, flat) +363.29 (eco-r-13, flat)
 ======================================= ===== ========================= =========================
 
 The partition's view checks its reset pins against its own clock pin
@@ -329,8 +331,7 @@ slow corner, -259.1 ps and -161.8 ps in eco-r-13). That check subtracts the
 partition's insertion delay, which a bound that ignores clock latency must
 not count, so the top's flow sets it aside and bounds the pins by 609 ps.
 Flat timing judges the whole path, and its worst end is the ring reset
-synchronizer of ``u_channel0`` before the ECO. The flat ``shift`` timing of
-eco-r-13 was not measured.
+synchronizer of ``u_channel0`` in both builds.
 
 6. Supplies and IR drop
 =======================
