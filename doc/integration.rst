@@ -350,9 +350,9 @@ from bump to cell. The readings are given in the following table.
 Level                        Limit VDD, ms-4        VSS, ms-4        VDD, after  VSS, after
                                                                      the ECO     the ECO
 ============================ ===== ================ ================ =========== ===========
-Partition, at its M5 pins    1.0%  0.755% (5.29 mV) 0.727% (5.09 mV) (eco-s-3)   (eco-s-3)
-Top, bumps to cells and pins 2.0%  1.240% (8.68 mV) 1.874% (13.1 mV) (eco-s-4)   (eco-s-4)
-Sum of both levels           3.0%  1.996%           2.602%           (eco-s-4)   (eco-s-4)
+Partition, at its M5 pins    1.0%  0.755% (5.29 mV) 0.727% (5.09 mV) 0.755%      0.727%
+Top, bumps to cells and pins 2.0%  1.240% (8.68 mV) 1.874% (13.1 mV) not ended   not ended
+Sum of both levels           3.0%  1.996%           2.602%           not ended   not ended
 ============================ ===== ================ ================ =========== ===========
 
 The partition draws 127.0 mW in ms-4 over the first 52 µs of the workload's
@@ -463,14 +463,14 @@ Share of the instances, limit 1%       none            0.242% (eco-count)
 Partition setup, slow corner (ps)      +8.05 (ms-4)    +8.05 (eco-s-3)
 Partition hold, fast corner (ps)       +9.57 (ms-4)    +8.70 (eco-s-3)
 Threshold port ends, setup worst (ps)  +37.0 (ms-4)    +95.5 (eco-s-3)
-Port register skew, ``clk_core`` (ps)  11.0 (ms-4)     (eco-s-3)
-Register clock slew, typical (ps)      30.8 (ms-4)     (eco-s-3)
-Partition power (mW)                   127.0 (ms-4)    (eco-s-3)
-Top power, partitions included (mW)    777.4 (ms-4)    (eco-s-4)
+Port register skew, ``clk_core`` (ps)  11.0 (ms-4)     11.1 (eco-s-3)
+Register clock slew, typical (ps)      30.8 (ms-4)     45.0 (eco-s-3)
+Partition power (mW)                   127.0 (ms-4)    127.1 (eco-s-3)
+Top power, partitions included (mW)    777.4 (ms-4)    not ended
 Top setup, slow corner (ps)            +12.03 (ms-4)   +11.66 (eco-top-slack)
 Top hold, fast corner (ps)             +9.87 (ms-4)    +9.88 (eco-top-slack)
-Sign-off, partition                    PASS (ms-4)     (eco-s-3)
-Sign-off, top                          PASS (ms-4)     (eco-s-4)
+Sign-off, partition                    PASS (ms-4)     PASS (eco-s-3)
+Sign-off, top                          PASS (ms-4)     not ended at landing
 ====================================== =============== ======================
 
 ``make eco-count`` compares the ECO build with the frozen layout, fill and

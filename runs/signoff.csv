@@ -17,6 +17,24 @@ lcc_channel,setup_slack_ns,0.008048
 lcc_channel,synth_cells,60469
 lcc_channel,timed_endpoints,66378
 lcc_channel,wire_length_um,525504
+lcc_channel_eco,bench_lanes,12
+lcc_channel_eco,bench_search_cycles,411461
+lcc_channel_eco,bench_search_end_ns,300093
+lcc_channel_eco,bench_search_start_ns,8367
+lcc_channel_eco,cell_area_um2,11911.3
+lcc_channel_eco,core_area_um2,21215.6
+lcc_channel_eco,die_area_um2,38168.1
+lcc_channel_eco,excepted_endpoints,2176
+lcc_channel_eco,exceptions,9
+lcc_channel_eco,hold_slack_ns,0.008699
+lcc_channel_eco,max_delays_ns,0.809
+lcc_channel_eco,period_ns,0.709
+lcc_channel_eco,power_mw,127.082
+lcc_channel_eco,search_lane_cycles,4.93753e+06
+lcc_channel_eco,setup_slack_ns,0.008048
+lcc_channel_eco,synth_cells,60591
+lcc_channel_eco,timed_endpoints,66412
+lcc_channel_eco,wire_length_um,529470
 lcc_top,bench_lanes,12
 lcc_top,bench_search_cycles,411461
 lcc_top,bench_search_end_ns,300093
