@@ -192,6 +192,10 @@ fails on a negative slack at either corner. The top's layout files are then
 copies of the frozen top's, and ``top_gds.tcl`` streams its DEF with the ECO
 partition's GDS. Both scripts take each partition view from the ECO build
 folder and stop when one is missing. The top's ECO sign-off configuration
-reads the frozen top's layout files themselves and has no ``[frozen]``
-table, because the sign-off command stops a frozen check whose start is the
-final layout itself.
+reads these copies. Its ``[frozen]`` table starts from the netlist written
+from the frozen top's database and keeps ports, netlist, logic and clock
+tree. A DEF start is refused, because the sign-off command stops a frozen
+check whose start is the final layout itself, and the layout tool's
+database is of a schema that the command does not read. Outline, pins,
+placement and layers therefore have no frozen check at the top; the top's
+DEF is the frozen top's file, byte for byte.

@@ -616,11 +616,20 @@ table:
 
 The ECO leaves the top's layout unchanged, and the layout tool's database
 is of a schema that the check's own reader refuses, so no start but the
-final DEF exists. The top's configuration now reads the pre-ECO top's
-layout files, with the ECO partition's views and GDS, and has no frozen
-table, which leaves unmet the ask for one at both levels. The partition's
-frozen check covers what the ECO changed, and the top's DEF is the frozen
-top's own file.
+final DEF exists. A DEF start in another folder (the ECO top stage's copy
+against the pre-ECO top's file) was refused the same way, since the two
+files are equal. The top's configuration now takes the netlist written
+from the pre-ECO top's database as its start, which the command allows for
+ports, netlist, logic and clock tree. A run of that check alone
+(``--only frozen``) passed:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 191 s
+
+Outline, pins, placement and layers have no frozen check at the top, which
+leaves that part of the ask unmet. The partition's frozen check covers what
+the ECO changed, and the top's DEF is the frozen top's own file.
 
 Run eco-s-3 on eco-r-13 gave ``SIGNOFF PASS lcc_channel_eco: 29 passed;
 not applicable: antenna, rebuilt, levels, faults, record`` in 94 minutes,

@@ -11,15 +11,24 @@ patience = 3
 
 [files]
 synth = "build/flow/lcc_top/synth/synth.v"
-def   = "build/flow/lcc_top/final.def"
+def   = "build/eco/lcc_top/final.def"
 gds   = "build/eco/lcc_top/final.gds"
 
 # The ECO leaves the partition's outline, pins and abstract as they were, so
-# the top's routed layout is the pre-ECO one, re-timed with the ECO
-# partition's views, and its GDS takes the ECO partition's. The layout files
-# are therefore the pre-ECO top's own. There is no [frozen] table: with the
-# start and the final layout the same file, the check stops with "frozen.start
-# is the final layout itself".
+# the top's ECO stage edits nothing in the top's routed layout: it re-times
+# it with the ECO partition's views and merges the ECO partition's GDS. Its
+# DEF is therefore the pre-ECO top's, byte for byte.
+#
+# The freeze starts from the netlist written from the pre-ECO top's database.
+# A DEF start is refused ("frozen.start is the final layout itself"), because
+# the two DEFs are equal, and the layout tool's .odb is a schema that the
+# command's reader does not take. A netlist start judges the first four kinds
+# only, so outline, pins, placement and layers are not judged here: the DEF
+# that they would be compared with is the start itself.
+[frozen]
+start  = "build/flow/lcc_top/final.v"
+keep   = ["ports", "netlist", "logic", "clock_tree"]
+reason = "the top's ECO is a re-timing with the ECO partition's views: no cell, net or port of the top may change"
 
 # ---- Macros -----------------------------------------------------------------
 
