@@ -53,3 +53,21 @@ lcc_top,setup_slack_ns,0.012026
 lcc_top,synth_cells,16172
 lcc_top,timed_endpoints,28386
 lcc_top,wire_length_um,317318
+lcc_top_eco,bench_lanes,12
+lcc_top_eco,bench_search_cycles,411461
+lcc_top_eco,bench_search_end_ns,300093
+lcc_top_eco,bench_search_start_ns,8367
+lcc_top_eco,cell_area_um2,4053.04
+lcc_top_eco,core_area_um2,278365
+lcc_top_eco,die_area_um2,278690
+lcc_top_eco,excepted_endpoints,912
+lcc_top_eco,exceptions,8
+lcc_top_eco,hold_slack_ns,0.00987
+lcc_top_eco,max_delays_ns,0.709
+lcc_top_eco,period_ns,0.709
+lcc_top_eco,power_mw,777.818
+lcc_top_eco,search_lane_cycles,4.93753e+06
+lcc_top_eco,setup_slack_ns,0.012026
+lcc_top_eco,synth_cells,16172
+lcc_top_eco,timed_endpoints,28386
+lcc_top_eco,wire_length_um,317318

@@ -34,6 +34,7 @@ eco-s-1   lcc_channel   eco-r-8 (ECO ee4bbb4)       stopped, 2 checks failed   >
 eco-s-2   lcc_channel   eco-r-9 (ECO 0f7772c)       stopped, clocks failed     > 66 min
 eco-s-3   lcc_channel   eco-r-13 (ECO 662ba2c)      PASS, 29 passed            94 min
 eco-s-4   lcc_top       top-r-15, eco-r-13 views    not ended at landing       > 90 min
+eco-s-5   lcc_top       top-r-15, eco-r-13 views    recorded, 9 checks only    30 min
 ========= ============= =========================== ========================== ===========
 
 Runs named ms are those of ``make signoff``, which rebuilt both levels from
@@ -654,3 +655,28 @@ stopped with it, so the ECO's top has no sign-off verdict and no recorded
 figures yet. The own re-timing gives +11.66 ps setup and +9.88 ps hold, and
 flat timing across the ECO levels passed (setup +8.05 ps, hold +8.70 ps).
 
+
+Run eco-s-5 records the figures of the top's ECO configuration. It is
+``signoff run signoff/lcc_top_eco.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions,goals``,
+the checks that give the 18 recorded figures, on the layout of eco-s-4,
+started at commit f2c01f4 (the configuration then read the pre-ECO top's
+DEF, which the ECO stage's copy equals byte for byte). All nine passed in 30 minutes, and the figures went to
+``runs/signoff.csv``:
+
+::
+
+    PASS  power        4 of 4 items passed, 708 s
+            note: each lcc_channel counts with the 127.1 mW of its own run
+    PASS  slack        42 of 42 items passed, 894 s
+    PASS  routing      6 of 6 items passed, 1789 s
+    figures: ... power_mw=777.82 period_ns=0.709 setup_slack_ns=0.012026
+             hold_slack_ns=0.00987 timed_endpoints=28386 exceptions=8 ...
+    SIGNOFF PARTIAL lcc_top_eco (not signed off): 9 passed; not applicable:
+             record; not run: lock, design, ...
+
+Its slack equals the pre-ECO top's (+12.0 ps setup, +9.9 ps hold): the
+worst ends of the top are not on the partition's changed arcs. Power is
+777.8 mW against 777.4 mW before the ECO, from the ECO partition's 127.1 mW.
+It is not a sign-off run; the whole run of this configuration is the
+release run.
