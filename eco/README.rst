@@ -197,5 +197,14 @@ from the frozen top's database and keeps ports, netlist, logic and clock
 tree. A DEF start is refused, because the sign-off command stops a frozen
 check whose start is the final layout itself, and the layout tool's
 database is of a schema that the command does not read. Outline, pins,
-placement and layers therefore have no frozen check at the top; the top's
-DEF is the frozen top's file, byte for byte.
+placement and layers therefore have no frozen check of the command at the
+top. ``make eco-top-unchanged`` (``top_unchanged.py``) stands in for those:
+it compares the ECO top's DEF with the frozen top's for the die area and
+rows, the pins section, the place of each ``lcc_channel`` instance, every
+component, and the wires and vias of each layer M1 to M9, and fails on a
+difference, a missing section or layer, and a line it cannot read. On the
+ECO build every item passed. It was seen to fail on four edited copies of
+the frozen top's DEF: ``u_channel2`` moved by one site (macros and
+placement failed), one M4 wire moved by 1 nm (layer M4), one M4 pin shape
+widened by 1 nm (pins), and the file cut inside its nets (the read, and
+layers M1 to M7). It is a ``make signoff`` step after commit fde140d.

@@ -69,6 +69,7 @@ ECO_ENV       = DESIGN=$(ECO_DESIGN) SDC_FILE=$(ECO_SDC) BUILD_DIR=$(ECO_BUILD) 
 ECO_VIEW_ENV  = $(ECO_ENV) SDC_FILE=$(ECO_VIEW_SDC)
 
 ECO_TARGETS  := eco-synth eco-synth-netlist eco-partition eco-handoff eco-gds eco-count eco-slack eco-equiv \
+                eco-top-unchanged \
                 eco-top eco-top-slack eco-flat-timing eco-check-slack eco-scan-flush
 
 .PHONY: $(ECO_TARGETS)
@@ -267,7 +268,7 @@ eco-top: $(addprefix $(ECO_TOP)/,$(ECO_TOP_FILES)) $(ECO_TOP)/final.gds
 # build, on the ECO partition and the re-timed top
 ECO_CHECKS := $(ECO_DIR)/checks
 
-.PHONY: eco-check-slack eco-scan-flush eco-flat-timing eco-ir-sum
+.PHONY: eco-check-slack eco-scan-flush eco-flat-timing eco-ir-sum eco-top-unchanged
 
 eco-check-slack: $(ECO_BUILD)/slack_slow.txt $(ECO_BUILD)/slack_fast.txt
 	python3 scripts/check_slack.py --log $(ECO_BUILD)/slack_slow.txt --corners slow
@@ -281,6 +282,16 @@ eco-flat-timing: $(ECO_TOP)/final.v $(ECO_TOP)/final.rcx.spef $(ECO_BUILD)/final
 	    FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_PARTITION_NETLIST=$(ECO_BUILD)/final.v \
 	    FLAT_TOP_SPEF_slow=$(ECO_TOP)/final.rcx.spef FLAT_TOP_SPEF_fast=$(ECO_TOP)/final.rcx.spef \
 	    FLAT_PARTITION_SPEF_slow=$(call ECO_SPEF,final) FLAT_PARTITION_SPEF_fast=$(call ECO_SPEF,final)
+
+# The top's outline, pins, macros, placement and wiring on every layer
+# against the frozen top's, which the sign-off command's frozen check cannot
+# take as its start (eco/README.rst section 4)
+eco-top-unchanged: $(ECO_TOP)/final.def $(ECO_TOP_FLOW)/final.def eco/top_unchanged.py
+	@mkdir -p $(ECO_CHECKS)
+	@python3 eco/top_unchanged.py --start $(ECO_TOP_FLOW)/final.def --final $(ECO_TOP)/final.def \
+	    --macros lcc_channel,fakeram_256x64 --layers M1,M2,M3,M4,M5,M6,M7,M8,M9 \
+	    > $(ECO_CHECKS)/top_unchanged.txt; \
+	    status=$$?; cat $(ECO_CHECKS)/top_unchanged.txt; exit $$status
 
 eco-ir-sum:
 	@mkdir -p $(ECO_CHECKS)

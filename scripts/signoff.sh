@@ -91,6 +91,7 @@ own_checks() {
     step eco_equiv        make DESIGN=lcc_channel ECO_THREADS="$OWN_THREADS" eco-equiv
     step eco_slack_part   make DESIGN=lcc_channel eco-check-slack
     step eco_slack_top    make DESIGN=lcc_channel eco-top-slack
+    step eco_top_same     make DESIGN=lcc_channel eco-top-unchanged
     step eco_scan_part    make DESIGN=lcc_channel ECO_THREADS="$OWN_THREADS" THREADS="$OWN_THREADS" eco-scan-flush
     step eco_flat_timing  make DESIGN=lcc_channel THREADS=4 eco-flat-timing
 
