@@ -29,12 +29,13 @@ The partition run part-s-4 on the same layout gave identical figures. The
 ECO build of record, run eco-r-13 (commit 662ba2c), patches the variance
 floor into the routed partition of part-r-10 and re-times top-r-15 with the
 new partition views, keeping the top's layout (section 8). Its sign-off
-runs, eco-s-3 for the partition (``signoff run
-signoff/lcc_channel_eco.toml``) and eco-s-4 for the top (``signoff run
-signoff/lcc_top_eco.toml``), were still running when these notes were
-written. The partition's ECO figures come from the timing tables of
-eco-s-3, and every cell that waits for the report of either run names that
-run. Of the earlier runs, eco-s-1 on eco-r-8 was stopped after it failed
+runs are eco-s-3 for the partition (``signoff run
+signoff/lcc_channel_eco.toml``) and rel-1 for both levels, the release run
+of ``make signoff RELEASE=1`` at commit fde140d, which rebuilt eco-r-13
+byte for byte and gave SIGNOFF PASS at both levels under the release bars.
+The partition's ECO figures come from eco-s-3, which rel-1 repeats, and the
+top's from rel-1. Run eco-s-4 on the top was stopped before its end.
+Of the earlier runs, eco-s-1 on eco-r-8 was stopped after it failed
 the parasitics and electrical checks, and eco-s-2 on eco-r-9 after it
 failed the clock slew check.
 
@@ -351,8 +352,8 @@ Level                        Limit VDD, ms-4        VSS, ms-4        VDD, after 
                                                                      the ECO     the ECO
 ============================ ===== ================ ================ =========== ===========
 Partition, at its M5 pins    1.0%  0.755% (5.29 mV) 0.727% (5.09 mV) 0.755%      0.727%
-Top, bumps to cells and pins 2.0%  1.240% (8.68 mV) 1.874% (13.1 mV) not ended   not ended
-Sum of both levels           3.0%  1.996%           2.602%           not ended   not ended
+Top, bumps to cells and pins 2.0%  1.240% (8.68 mV) 1.874% (13.1 mV) 1.241%      1.875%
+Sum of both levels           3.0%  1.996%           2.602%           1.996%      2.602%
 ============================ ===== ================ ================ =========== ===========
 
 The partition draws 127.0 mW in ms-4 over the first 52 µs of the workload's
@@ -362,7 +363,7 @@ are worst at ``clkbuf_0_clk_core`` near (395.6, 0.3) µm, by the south clock
 port, and section 8 gives the power after the ECO. The top is fed at 540
 VDD and 495 VSS points on its M9 straps, under bumps assumed on a 50 µm
 grid. The sum is ``make check-ir-sum``, and after the ECO ``make
-eco-ir-sum`` adds the partition's drop of eco-s-3 to the top's of eco-s-4.
+eco-ir-sum`` adds the partition's drop to the top's, both of rel-1.
 Every power and drop figure is an estimate, because the SRAM power comes
 from its view alone.
 
@@ -466,11 +467,11 @@ Threshold port ends, setup worst (ps)  +37.0 (ms-4)    +95.5 (eco-s-3)
 Port register skew, ``clk_core`` (ps)  11.0 (ms-4)     11.1 (eco-s-3)
 Register clock slew, typical (ps)      30.8 (ms-4)     45.0 (eco-s-3)
 Partition power (mW)                   127.0 (ms-4)    127.1 (eco-s-3)
-Top power, partitions included (mW)    777.4 (ms-4)    not ended
+Top power, partitions included (mW)    777.4 (ms-4)    777.8 (rel-1)
 Top setup, slow corner (ps)            +12.03 (ms-4)   +11.66 (eco-top-slack)
 Top hold, fast corner (ps)             +9.87 (ms-4)    +9.88 (eco-top-slack)
 Sign-off, partition                    PASS (ms-4)     PASS (eco-s-3)
-Sign-off, top                          PASS (ms-4)     not ended at landing
+Sign-off, top                          PASS (ms-4)     PASS (rel-1)
 ====================================== =============== ======================
 
 ``make eco-count`` compares the ECO build with the frozen layout, fill and
@@ -515,15 +516,17 @@ partition.
 ======================
 
 Nothing was run for this document. Its figures were read from the reports
-of ms-4, the end tables of part-s-4 and of eco-s-3 while it ran, the routed
+of ms-4, the end tables of part-s-4 and of eco-s-3 while it ran, the end
+tables, figures and own check logs of the release run rel-1, the routed
 port tables, slack reports, logs, views and DEF of part-r-10, top-r-15 and
 eco-r-13, the reports of ``make flat-timing``, ``clock-tree``,
 ``check-ir-sum``, ``eco-flat-timing``, ``eco-top-slack`` and ``eco-count``,
-and the two abstracts, with the views read in each build's own folder, as
-``make handoff-views`` was not run. Not read: the reports of eco-s-3 and
-eco-s-4, the final port windows, the partition's clock tree alone after the
-ECO, the top's 609 ps share of the reset bound apart from the flat path,
-and a frozen view from sign-off's extraction. Flat timing reports the worst
-end of each path group, not the boundary paths alone. Every figure that
-includes an SRAM path is an estimate, because the SRAM has a typical-only
-view with a 10% derate.
+and the two abstracts, with the views read in each build's own folder.
+``make handoff-views`` ran in rel-1 and wrote the 25 files of section 9,
+whose manifest was read but not their contents. Not read: the report of
+eco-s-3 beyond its figures, the final port windows, the partition's clock
+tree alone after the ECO, the top's 609 ps share of the reset bound apart
+from the flat path, and a frozen view from sign-off's extraction. Flat
+timing reports the worst end of each path group, not the boundary paths
+alone. Every figure that includes an SRAM path is an estimate, because the
+SRAM has a typical-only view with a 10% derate.

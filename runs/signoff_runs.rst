@@ -35,6 +35,8 @@ eco-s-2   lcc_channel   eco-r-9 (ECO 0f7772c)       stopped, clocks failed     >
 eco-s-3   lcc_channel   eco-r-13 (ECO 662ba2c)      PASS, 29 passed            94 min
 eco-s-4   lcc_top       top-r-15, eco-r-13 views    not ended at landing       > 90 min
 eco-s-5   lcc_top       top-r-15, eco-r-13 views    recorded, 9 checks only    30 min
+rel-1     lcc_channel   eco-r-13 (ECO 662ba2c)      PASS, 30 passed, release   49 min
+rel-1     lcc_top       top-r-15, eco-r-13 views    PASS, 31 passed, release   52 min
 ========= ============= =========================== ========================== ===========
 
 Runs named ms are those of ``make signoff``, which rebuilt both levels from
@@ -680,3 +682,104 @@ worst ends of the top are not on the partition's changed arcs. Power is
 777.8 mW against 777.4 mW before the ECO, from the ECO partition's 127.1 mW.
 It is not a sign-off run; the whole run of this configuration is the
 release run.
+
+10. Release 1.0, run rel-1
+==========================
+
+Run rel-1 is ``make signoff RELEASE=1`` at commit fde140d, with 8 threads
+for the builds, in a clean clone beside the project checkout, so that the
+lock check applied. It rebuilt both levels from their sources, made the
+variance floor ECO on the routed partition and re-timed the top with it,
+and ran the whole sign-off command with ``--release`` on the ECO
+configurations of both levels, and every own check. Its final DEFs of the
+partition and the top before the ECO, of the ECO partition, and its GDS of
+both ECO levels and the ECO partition's Liberty views are byte-identical to
+those of part-r-10, top-r-15 and eco-r-13 that ms-4, eco-s-3 and eco-s-5
+judged. Every step passed, in 112.5 minutes; the partition's sign-off ran
+beside the top's build and the own checks:
+
+::
+
+    build_partition      pass    431s
+    build_eco            pass    297s
+    build_top            pass    468s
+    build_eco_top        pass    225s
+    handoff_views        pass     10s
+    eco_count            pass     13s
+    eco_equiv            pass    304s
+    eco_slack_part       pass     19s
+    eco_slack_top        pass      4s
+    eco_scan_part        pass    161s
+    signoff_partition    pass   2924s
+    eco_flat_timing      pass   2193s
+    slack_part           pass     52s
+    slack_top            pass      6s
+    floorplan_part       pass      5s
+    targets_part         pass     27s
+    targets_top          pass     25s
+    bumps_top            pass      0s
+    scan_part            pass    112s
+    scan_top             pass    273s
+    verdict_path         pass     33s
+    equiv_part           pass     30s
+    equiv_top            pass      9s
+    bench_4state         pass      2s
+    flat_timing          pass   1067s
+    clock_tree           pass    128s
+    signoff_top          pass   3100s
+    eco_ir_sum           pass      1s
+    0 failed
+
+The two sign-off runs ended as follows:
+
+::
+
+    PASS  frozen       10 of 10 items passed, 450 s
+            note: placement: frozen.except allows 9 changes
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lcc_channel_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  frozen       4 of 4 items passed, 229 s
+    PASS  ir           2 of 2 items passed, 1737 s
+    PASS  drc          3 of 3 items passed, 3085 s
+            note: the deck ran on 574 of the die's 2867 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lcc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both runs applied the release bars, with nothing open: ``signoff/pending``
+is empty. The record check compared each run's figures with the rows of
+eco-s-3 and eco-s-5 in ``runs/signoff.csv``, all within 2%. The figures are
+given in the following table.
+
+============================== ===================== =====================
+Figure                         lcc_channel_eco       lcc_top_eco
+============================== ===================== =====================
+Setup, func, slow              +8.0 ps               +12.0 ps
+Hold, func, fast               +8.7 ps               +9.9 ps
+Power, typical, workload       127.1 mW              777.8 mW (762.5 mW
+                                                     in the partitions)
+Static drop, VDD and VSS       0.755%, 0.727%        1.241%, 1.875%
+Drop sum, VDD and VSS          1.996%, 2.602%        (limit 3%, both levels)
+Deck DRC                       0 (80 of 399 windows) 0 (574 of 2,867)
+Frozen: added, removed, sized  144, 6, 28            0, 0, 0
+                               (moved: 3)            (moved: not given)
+Clock skew; clock slew         41.7 ps; 45.0 ps      28.9 ps; 34.1 ps
+Placed cells                   73,000                21,921
+============================== ===================== =====================
+
+The own checks of the ECO build read: 181 instances changed, 0.242% of the
+frozen partition's (limit 1%); the ECO's equivalence proof passed in both
+steps; the ECO partition's routed slack and the top re-timed with its
+views pass at both corners; the ECO partition's scan chains flush (2,042
+shift cycles); and flat timing across the ECO levels passes in both modes
+at both corners, setup +8.05 ps (func, slow) and hold +8.70 ps (func,
+fast). Flat timing of the levels before the ECO reads setup +8.05 ps and
+hold +9.57 ps, as in ms-4.
+
+``make eco-top-unchanged``, the comparison of the ECO top's layout with the
+frozen top's that commit 7b1ff51 added to ``make signoff``, was not a step
+of rel-1. It was run afterwards on rel-1's own build folder, with the
+script of commit 7b1ff51, and passed every item (die area and rows, pins,
+six ``lcc_channel`` places, 1,379,915 components, and the wiring of M1 to
+M9).
