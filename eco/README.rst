@@ -92,6 +92,8 @@ Target                Result
                       GDS with the ECO partition (section 4.6)
 ``eco-top-slack``     The top's slack against the ECO views, one corner a
                       session
+``eco-top-unchanged`` The ECO top's outline, pins, macros, components and
+                      wiring against the frozen top's (section 4.6)
 ``eco-flat-timing``   Flat timing of the ECO partition under the top
 ``eco-ir-sum``        The drops of both ECO sign-off runs, added per rail
 ===================== =========================================================
