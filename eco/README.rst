@@ -210,3 +210,23 @@ the frozen top's DEF: ``u_channel2`` moved by one site (macros and
 placement failed), one M4 wire moved by 1 nm (layer M4), one M4 pin shape
 widened by 1 nm (pins), and the file cut inside its nets (the read, and
 layers M1 to M7). It is a ``make signoff`` step after commit fde140d.
+
+4.7 Picture
+-----------
+
+.. image:: ../doc/images/lcc_channel_eco.png
+   :width: 450
+   :alt: Cells that the ECO changed in the partition
+
+``make eco-picture`` (``picture.py``) draws the ECO partition from its DEF:
+the SRAMs as outlined boxes, every other cell as a grey dot, and against
+the frozen partition the cells that the ECO added in red, those with
+another master in orange (a cell that also moved is orange), and those
+that only moved in blue, fill and taps left out. The picture in
+``doc/images/lcc_channel_eco.png`` is a copy of its output on eco-r-13,
+which rel-1 rebuilt byte for byte: 144 cells added, 28 with another master
+and 2 moved. The cluster at the east end of the logic holds 120 of the
+added cells: the score unit's 17 new registers, the compares and one
+buffer. Eight new gates stand in the middle of the logic, and the sixteen
+added cells near the south edge, where the pins face the spine, are
+buffers that the routed repair added for slew (``load_slew*``).

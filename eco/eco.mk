@@ -197,6 +197,15 @@ eco-gds: $(ECO_BUILD)/final.gds
 
 # ---- Checks -----------------------------------------------------------------
 
+# Picture of the cells that the ECO added, gave another master or moved, over
+# the ECO partition; doc/images/lcc_channel_eco.png is a copy of it.
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco.png
+
+$(ECO_BUILD)/eco.png: $(ECO_BUILD)/final.def $(ECO_FLOW)/final.def eco/picture.py
+	python3 eco/picture.py --start $(ECO_FLOW)/final.def --eco $(ECO_BUILD)/final.def \
+	    --macros fakeram_256x64 --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --out $@
+
 # Instances added, removed and changed against the frozen partition, held to
 # 1% of its instances.
 eco-count: $(ECO_BUILD)/final.odb $(ECO_FLOW)/final.odb eco/count_changes.py
