@@ -255,6 +255,17 @@ def case_r8_reset(r):
     r.check_reg(0, run.THR_LIMITS)
     r.check_reg(1, run.SEARCHES)
 
+    # Swap pairs count only channels that sent a signature burst since the
+    # core reset. Channel 0 alone sends one here, against an inverted view,
+    # so its distance to any other channel's empty signature would win.
+    r.reset_core()
+    setup(r, extent=(1, 1, 0, 1), channels=[0])
+    send_cameras(r, {0: [scenes[0].camera(5)]})
+    send_display(r, {0: stretch(scenes[0].display(5), -1, level=128)})
+    r.mark('inverted view on channel 0 alone after a core reset: no swap alarm')
+    r.wait_done([0])
+    check_all(r, [0], top=[run.ALARMS])
+
 
 def case_r9_framing(r):
     r.keep_thumbs = True
