@@ -186,6 +186,16 @@ def case_r4_swap_pan(r):
     check_all(r)
     r.check_reg(0, run.ALARMS)
 
+    # At 64 lines every camera bin row takes two lines, so each bin keeps a
+    # partial sum between them, and the pan reads camera column 61.
+    r.frame_size([2], 64, 64, display=False)
+    r.write([2], run.EXTENT, run.extent_word(6, 0, 0, 1))
+    send_cameras(r, {2: [scenes[2].camera(1)]}, height=64)
+    send_display(r, {2: scenes[2].display(1, dx=6)})
+    r.mark('channel 2 panned by 6 columns from a camera of 64 lines')
+    r.wait_done([2])
+    check_all(r, [2])
+
 
 def case_r5_workload(r):
     plan = {0: (2, 3, -1, 0), 1: (0, -5, 2, 1), 2: (6, 8, 4, 0), 3: (4, -8, -4, 1), 4: (1, 0, 0, 0), 5: (3, -2, 3, 1)}
