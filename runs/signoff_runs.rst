@@ -783,3 +783,57 @@ of rel-1. It was run afterwards on rel-1's own build folder, with the
 script of commit 7b1ff51, and passed every item (die area and rows, pins,
 six ``lcc_channel`` places, 1,379,915 components, and the wiring of M1 to
 M9).
+
+11. Mutant survivors of the release draw
+========================================
+
+The partition's draw in rel-1 (ECO RTL, tested through the top's bench)
+caught 90% of all mutants and 80% of the control mutants, over the bars of
+85% and 70%, and left seven survivors. Each was taken up after rel-1, by
+applying the mutation by hand to a copy of the ECO RTL and running the
+bench, with the outcome given in the following table.
+
+======== ======================================== =========================================
+Survivor Mutation                                 Outcome
+======== ======================================== =========================================
+97       ``search_ctrl`` ``burst_active`` held    Killed by commit 727167d: case
+         at 1 in its clearing branch              ``r8_reset`` resets the core again and
+                                                  sends an inverted view on channel 0
+                                                  alone. The mutant raises the swap alarm
+                                                  (``alarm_swap`` 000001), the RTL does not.
+98       Camera decimator bin 30's odd-line       Killed by commit 9cd1fc2: case
+         gate enable held at 1                    ``r4_swap_pan`` pans channel 2 by 6
+                                                  columns from a camera of 64 lines. The
+                                                  mutant scores ``q_win`` 0xF8 for 0xFF.
+101      ``lane_reduce`` ``hyp_done`` inverted    Equivalent: ``hyp_dx`` loads 4 cycles
+         as the load condition of ``sum_dx``      ahead of ``hyp_done`` and holds for at
+                                                  least 72 reads, and the score unit reads
+                                                  ``sum_dx`` only at ``sum_valid``.
+28, 29   Camera signature block closes forced     Equivalent: an extra close writes a
+         at odd columns 19, 31 and 43, and at     partial sum into the working signature,
+         row 21                                   and every block is written again with
+                                                  its final sum before the signature
+                                                  latches at row 31.
+30       Display decimator start phase 27 in      Equivalent: the phase is set again at
+         place of 31                              each line end, so only line 0 of a
+                                                  32-line display differs, and search,
+                                                  signatures and region sums read rows 4
+                                                  to 27 only.
+93       ``score_unit`` small multiplicand        Equivalent: the operands hold while the
+         loaded on every edge                     multiplier is busy (the RTL asserts that
+                                                  no hypothesis or start arrives then).
+======== ======================================== =========================================
+
+For 28 to 30, 93 and 101, every run of the ECO bench was also repeated with
+the hand mutant, printing every report beat, output change and ring
+read-back frame, and each matched the RTL exactly. These are arguments and
+a bench comparison, not proofs. The two added steps lengthen ``r4_swap_pan``
+and ``r8_reset`` by about 4 µs of simulated time each, and the bench's
+figures are unchanged (``signoff run --only bench`` on both ECO
+configurations at commit 25655ba).
+
+The top's draw in rel-1 caught 93.3% of all mutants and 90% of the control
+mutants and left four survivors (1, 8, 92 and 102: ``disp_last`` in the
+search control, the result beat count and ``result_header`` in the channel
+monitor, and the decimator's block column match). They were not taken up,
+and stay open.
