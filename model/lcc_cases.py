@@ -109,6 +109,27 @@ def case_r2_static_flip(r):
     r.wait_done()
     check_all(r)
 
+    # Channel 3 alone: a late display of a moving scene sets the latency
+    # flag, and prompt displays of a still scene, whose delay is
+    # undetermined, leave it set. The still display is repeated because each
+    # one starts at another cycle, and a delay flag taken from a timestamp
+    # word of the result burst instead of its header would agree by chance
+    # in some of them.
+    mover = Scene(221)
+    send_cameras(r, {3: moving(mover, 1)})
+    r.wait(3300)
+    send_display(r, {3: mover.display(0)})
+    r.mark('channel 3: late display of a moving scene sets the latency flag')
+    r.wait_done([3])
+    check_all(r, [3])
+
+    for count in (3, 1, 1):
+        send_cameras(r, {3: [still[3].camera(0)] * count})
+        send_display(r, {3: still[3].display(0)})
+        r.mark('channel 3: prompt display of a still scene keeps the latency flag')
+        r.wait_done([3])
+        check_all(r, [3])
+
 
 def case_r3_overlap(r):
     scene = Scene(301)
