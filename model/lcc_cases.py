@@ -217,6 +217,25 @@ def case_r4_swap_pan(r):
     r.wait_done([2])
     check_all(r, [2])
 
+    # Channel 4 shows the camera of channel 5, which differs from its own
+    # flat camera in signature block column 1 alone, so its swap alarm rests
+    # on those four blocks of its display signature. The levels 130 and 255
+    # are chosen so that a block 1 sum that also took the even pixels of the
+    # other block columns would scale to 130, the flat camera's value, and
+    # hide the swap.
+    stripe = [[255 if 20 <= x < 32 else 130 for x in range(64)] for _ in range(32)]
+
+    # Seven hypotheses, so that the search of channel 4 surely ends after
+    # its new signature has reached the swap detector.
+    r.write([4, 5], run.EXTENT, run.extent_word(3, 0, 0, 1))
+    send_cameras(r, {4: [flat(130)], 5: [stripe]})
+    send_display(r, {5: stripe})
+    send_display(r, {4: stripe})
+    r.mark('channel 4 shows the camera of channel 5, different in block column 1 alone')
+    r.wait_done([4, 5])
+    check_all(r, [4, 5])
+    r.check_reg(0, run.ALARMS)
+
 
 def case_r5_workload(r):
     plan = {0: (2, 3, -1, 0), 1: (0, -5, 2, 1), 2: (6, 8, 4, 0), 3: (4, -8, -4, 1), 4: (1, 0, 0, 0), 5: (3, -2, 3, 1)}
