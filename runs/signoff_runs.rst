@@ -833,7 +833,48 @@ figures are unchanged (``signoff run --only bench`` on both ECO
 configurations at commit 25655ba).
 
 The top's draw in rel-1 caught 93.3% of all mutants and 90% of the control
-mutants and left four survivors (1, 8, 92 and 102: ``disp_last`` in the
-search control, the result beat count and ``result_header`` in the channel
-monitor, and the decimator's block column match). They were not taken up,
-and stay open.
+mutants and left four survivors, taken up in the same way. For 1 and 8 all
+13 runs of the ECO bench were repeated with the hand mutant while every
+change of every top-level output was logged, and the logs equalled the
+RTL's. That comparison was seen to differ for 92 and 102 once their new
+steps were in.
+
+======== ======================================== =========================================
+Survivor Mutation                                 Outcome
+======== ======================================== =========================================
+1        Channel 5 search control: ``disp_last``  Equivalent at the ports:
+         held at 1 in the logic of                ``signature_index`` fills only bits 23
+         ``signature_index``                      to 16 of the signature burst's header,
+                                                  which the channel monitor reads for its
+                                                  type and flip bits alone. It reaches no
+                                                  port but the scan chain.
+8        Monitor 1: ``result_latency`` loaded on  Equivalent: ``latency_over`` is read at
+         every result beat, not beat 3 alone      the burst's end from a value registered
+                                                  at beat 4, when ``result_latency`` still
+                                                  holds the beat 3 word, and every burst
+                                                  loads it again at beat 3.
+92       Monitor 3: ``result_header`` held at 1   Killed by commit c820178: case
+         as the condition of                      ``r2_static_flip`` gives channel 3 a late
+         ``result_delay_det``                     display of a moving scene, then three
+                                                  prompt displays of a still scene. The
+                                                  mutant drops the latency alarm
+                                                  (``alarm_latency`` 010001 for 011001).
+102      Channel 4 display decimator:             Killed by commit 0bb5d1d: case
+         ``block_even_column == column`` held at  ``r4_swap_pan`` shows channel 5's
+         1 in block 1                             camera, different only in block column
+                                                  1, on channel 4. The mutant hides the
+                                                  swap (``alarm_swap`` 000011 for 010011).
+======== ======================================== =========================================
+
+The kill of 92 depends on timing: the mutant takes the delay flag from one
+bit of a timestamp word, so it differs only in searches where that bit
+differs from the real flag, and the still display is repeated three times
+for that reason (the kill comes at the second). A later change of the
+bench's timing could line the three up again. The new steps lengthen
+``r2_static_flip`` from about 17 to 38 µs and ``r4_swap_pan`` by about
+4 µs of simulated time.
+
+The four added steps came after rel-1 and the last two after the start of
+rel-2 (section 12), so no sign-off draw has yet run with all of them. With
+all four, ``signoff run --only bench`` on the top's ECO configuration at
+commit 0bb5d1d passed with the recorded figures unchanged.
