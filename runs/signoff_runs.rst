@@ -37,6 +37,8 @@ eco-s-4   lcc_top       top-r-15, eco-r-13 views    not ended at landing       >
 eco-s-5   lcc_top       top-r-15, eco-r-13 views    recorded, 9 checks only    30 min
 rel-1     lcc_channel   eco-r-13 (ECO 662ba2c)      PASS, 30 passed, release   49 min
 rel-1     lcc_top       top-r-15, eco-r-13 views    PASS, 31 passed, release   52 min
+rel-2     lcc_channel   eco-r-13 (ECO 662ba2c)      PASS, 30 passed, release   60 min
+rel-2     lcc_top       top-r-15, eco-r-13 views    PASS, 31 passed, release   63 min
 ========= ============= =========================== ========================== ===========
 
 Runs named ms are those of ``make signoff``, which rebuilt both levels from
@@ -878,3 +880,73 @@ The four added steps came after rel-1 and the last two after the start of
 rel-2 (section 12), so no sign-off draw has yet run with all of them. With
 all four, ``signoff run --only bench`` on the top's ECO configuration at
 commit 0bb5d1d passed with the recorded figures unchanged.
+
+12. make signoff, run rel-2
+===========================
+
+Run rel-2 is ``make signoff RELEASE=1`` at commit 25655ba, again from a
+clean clone beside the project checkout, with 8 threads for the builds. It
+adds to rel-1 the step ``eco_top_same`` (``make eco-top-unchanged``) and
+the added steps of ``r8_reset`` and ``r4_swap_pan`` that kill partition
+survivors 97 and 98. A landing check ran beside it for its first 45
+minutes and a second one from then on, which made it slower than rel-1.
+Its final DEFs and GDS equal rel-1's. Every step passed, in 138 minutes, and
+both ECO levels gave SIGNOFF PASS under the release bars with nothing open:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 277 s
+    PASS  drc          3 of 3 items passed, 3737 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lcc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures equal rel-1's (section 10), and ``make eco-ir-sum`` again reads
+1.996% of VDD and 2.602% of VSS. The steps of the run were the following.
+
+::
+
+    build_partition      pass    525s
+    build_eco            pass    404s
+    build_top            pass    494s
+    build_eco_top        pass    215s
+    handoff_views        pass      8s
+    eco_count            pass     15s
+    eco_equiv            pass    384s
+    eco_slack_part       pass     15s
+    eco_slack_top        pass      3s
+    eco_top_same         pass     23s
+    eco_scan_part        pass    194s
+    signoff_partition    pass   3615s
+    eco_flat_timing      pass   2413s
+    slack_part           pass    108s
+    slack_top            pass     17s
+    floorplan_part       pass     11s
+    targets_part         pass     54s
+    targets_top          pass     53s
+    bumps_top            pass      1s
+    scan_part            pass    189s
+    scan_top             pass    374s
+    verdict_path         pass     40s
+    equiv_part           pass     35s
+    equiv_top            pass     10s
+    bench_4state         pass      2s
+    flat_timing          pass   1133s
+    clock_tree           pass    158s
+    signoff_top          pass   3756s
+    eco_ir_sum           pass      1s
+    0 failed
+
+The partition's sign-off ended as below. Its draw now caught 90% of all mutants and 90% of the control
+mutants (80% in rel-1), with survivors 28, 29, 30, 93 and 101 left, the
+five argued equivalent in section 11. The two steps that kill top
+survivors 92 and 102 came after 25655ba, so rel-2's top draw ran without
+them.
+
+::
+
+    PASS  frozen       10 of 10 items passed, 424 s
+    PASS  mutants      2 of 2 items passed, 3001 s
+    PASS  gatesim      24 of 24 items passed, 3600 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lcc_channel_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
