@@ -30,9 +30,10 @@ ECO build of record, run eco-r-13 (commit 662ba2c), patches the variance
 floor into the routed partition of part-r-10 and re-times top-r-15 with the
 new partition views, keeping the top's layout (section 8). Its sign-off
 runs are eco-s-3 for the partition (``signoff run
-signoff/lcc_channel_eco.toml``) and rel-1 for both levels, the release run
-of ``make signoff RELEASE=1`` at commit fde140d, which rebuilt eco-r-13
-byte for byte and gave SIGNOFF PASS at both levels under the release bars.
+signoff/lcc_channel_eco.toml``) and rel-1 and rel-2 for both levels, the
+runs of ``make signoff RELEASE=1`` at commits fde140d and 25655ba (release
+1.0), which rebuilt eco-r-13 byte for byte and gave SIGNOFF PASS at both
+levels under the release bars with equal figures.
 The partition's ECO figures come from eco-s-3, which rel-1 repeats, and the
 top's from rel-1. Run eco-s-4 on the top was stopped before its end.
 Of the earlier runs, eco-s-1 on eco-r-8 was stopped after it failed
