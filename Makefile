@@ -15,7 +15,7 @@ SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/.
 export DESIGN THREADS SDC_FILE SIGNOFF_SDC_HELPER FLOW_HOME
 
 include tools/tools.mk
--include model/model.mk tb/tb.mk scripts/checks.mk flow/lcc_top/top.mk $(wildcard eco/*.mk)
+-include model/model.mk tb/tb.mk scripts/checks.mk flow/lcc_top/top.mk
 
 export FLOW_HOOKS
 

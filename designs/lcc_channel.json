@@ -70,12 +70,13 @@
       "+test=cases +cases=r2_static_flip,r3_overlap",
       "+test=cases +cases=r4_swap_pan,busy_cameras",
       "+test=cases +cases=r9_framing,uniform_lines",
-      "+test=cases +cases=wrong_view",
-      "+test=cases +cases=r8_reset",
+      "+test=cases +cases=wrong_view,r8_reset",
       "+test=ring",
       "+test=reset_domains",
       "+test=reset_sweep",
-      "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=cases +cases=floor_flat,floor_equal",
+      "+test=cases +cases=floor_write"
     ],
     "instance": "dut.u_channel0"
   },

@@ -442,6 +442,8 @@ module lcc_channel #(
     wire [7:0]  q_win;
     wire [7:0]  q_run;
     wire [7:0]  q_other;
+    wire [15:0] varx_floor;
+    wire        region_flat;
 
     score_unit u_score_unit (
         .clk               (clk_core),
@@ -474,7 +476,9 @@ module lcc_channel #(
         .win_dx            (win_dx),
         .q_win             (q_win),
         .q_run             (q_run),
-        .q_other           (q_other)
+        .q_other           (q_other),
+        .varx_floor        (varx_floor),
+        .region_flat       (region_flat)
     );
 
     // ---- Search control ----------------------------------------------------
@@ -536,6 +540,8 @@ module lcc_channel #(
         .q_win             (q_win),
         .q_run             (q_run),
         .q_other           (q_other),
+        .varx_floor        (varx_floor),
+        .region_flat       (region_flat),
         .rpt_data          (rpt_data),
         .rpt_valid         (rpt_valid),
         .verdict_valid     (verdict_valid),

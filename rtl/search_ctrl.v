@@ -70,6 +70,8 @@ module search_ctrl (
     input  wire [7:0]   q_win,
     input  wire [7:0]   q_run,
     input  wire [7:0]   q_other,
+    output wire [15:0]  varx_floor,
+    input  wire         region_flat,
 
     // report record and verdict register
     output reg  [31:0]  rpt_data,
@@ -411,11 +413,13 @@ module search_ctrl (
     // Result and verdict
     // ========================================================================
 
+    assign varx_floor = snap_spare0;
+
     wire [7:0]  mirror_margin = q_win - q_other;
     wire [7:0]  delay_margin  = q_win - q_run;
     wire        delay_det     = ~no_result & (delay_margin >= snap_margin[15:8]);
     wire        mirror_det    = ~no_result & (mirror_margin >= snap_margin[7:0]);
-    wire        match         = (q_win != 8'd0) & (q_win >= thresh_q);
+    wire        match         = (q_win != 8'd0) & (q_win >= thresh_q) & ~region_flat;
     wire [31:0] cam_ts        = no_result ? 32'd0 : best_ts[win_flip];
     wire [31:0] disp_ts       = buffer_ts[front];
 

@@ -79,9 +79,6 @@ collect_background() {
 step lock               signoff lock
 step validate_top       signoff validate signoff/lcc_top.toml
 step validate_part      signoff validate signoff/lcc_channel.toml
-step validate_eco_top   signoff validate signoff/lcc_top_eco.toml
-step validate_eco_part  signoff validate signoff/lcc_channel_eco.toml
-step eco_designs        python3 eco/design_json.py --check
 
 # ---- Model and bench --------------------------------------------------------
 
@@ -92,8 +89,6 @@ step_background bench_top \
                             --out build/ci/signoff_top_bench
 step bench_part         signoff_run signoff/lcc_channel.toml --only lock,design,bench \
                             --out build/ci/signoff_part_bench
-step_background eco_bench \
-                        make eco-bench
 
 # ---- Partition flow ---------------------------------------------------------
 

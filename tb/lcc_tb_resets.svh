@@ -717,7 +717,8 @@ task automatic run_reset_random();
         // Let a search that survived end, then one clean search. The
         // threshold margin pins the threshold to THR_LO whatever the
         // average has learnt. The ring registers need the geometry again
-        // only after a ring reset.
+        // only after a ring reset. SPARE0 is the variance floor, so the
+        // random value that a core reset keeps is cleared.
         read_channels(6'h3F, '{REG_SEARCHES});
         for (int c = 0; c < channel_count; c++) searches[c] = int'(channel_registers[c][REG_SEARCHES]);
         wait_searches(6'h3F, searches, step);
@@ -726,6 +727,7 @@ task automatic run_reset_random();
             hops.push_back(c + 1); addresses.push_back(REG_CTRL);   values.push_back(16'h0001);
             hops.push_back(c + 1); addresses.push_back(REG_MARGIN); values.push_back(16'h0810);
             hops.push_back(c + 1); addresses.push_back(REG_EXTENT); values.push_back(RESET_EXTENT);
+            hops.push_back(c + 1); addresses.push_back(REG_SPARE0); values.push_back(16'h0000);
         end
         hops.push_back(0); addresses.push_back(TOP_THR_MARGIN); values.push_back(16'h00FF);
         hops.push_back(0); addresses.push_back(TOP_THR_LIMITS); values.push_back(16'hC040);

@@ -17,7 +17,8 @@ BENCH_MODELS  := tb/lcc_tb_cells.v
 # ---- Runs -------------------------------------------------------------------
 
 # Each run is one line of plusargs; the same lists stand in design.json.
-BENCH_RUNS := workload scores delays swap framing monitor reset_search ring reset_domains reset_sweep reset_random
+BENCH_RUNS := workload scores delays swap framing monitor reset_search ring reset_domains reset_sweep reset_random \
+              floor floor_write
 
 BENCH_ARGS_workload      := +test=workload
 BENCH_ARGS_scores        := +test=cases +cases=r1_scores,r7_black,single_delay,rgb_display,faint_scores
@@ -30,6 +31,8 @@ BENCH_ARGS_ring          := +test=ring
 BENCH_ARGS_reset_domains := +test=reset_domains
 BENCH_ARGS_reset_sweep   := +test=reset_sweep
 BENCH_ARGS_reset_random  := +test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+7
+BENCH_ARGS_floor         := +test=cases +cases=floor_flat,floor_equal
+BENCH_ARGS_floor_write   := +test=cases +cases=floor_write
 
 BENCH_PERIOD  ?= 0.709
 
