@@ -555,6 +555,18 @@ module search_ctrl (
         end
     end
 
+    // A camera frame can complete while the burst is out, so its camera
+    // beats send a copy taken as the burst starts.
+    reg  [127:0] cam_sig_sent;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cam_sig_sent <= 128'd0;
+        end else if (burst_begin & ~begin_result) begin
+            cam_sig_sent <= cam_sig_kept;
+        end
+    end
+
     // ---- Beat contents -----------------------------------------------------
 
     reg  [31:0] beat_data;
@@ -601,16 +613,16 @@ module search_ctrl (
                     beat_data = disp_sig[127:96];
                 end
                 4'd5: begin
-                    beat_data = cam_sig_kept[31:0];
+                    beat_data = cam_sig_sent[31:0];
                 end
                 4'd6: begin
-                    beat_data = cam_sig_kept[63:32];
+                    beat_data = cam_sig_sent[63:32];
                 end
                 4'd7: begin
-                    beat_data = cam_sig_kept[95:64];
+                    beat_data = cam_sig_sent[95:64];
                 end
                 default: begin
-                    beat_data = cam_sig_kept[127:96];
+                    beat_data = cam_sig_sent[127:96];
                 end
             endcase
         end

@@ -42,7 +42,7 @@ module swap_detector (
     assign disp_sum[95:72]    = 24'd0;
     assign cam_sum[95:72]     = 24'd0;
     assign sig_valid[7:6]     = 2'b00;
-    assign flip               = {2'b00, sig_flip};
+    assign flip[7:6]          = 2'b00;
 
     genvar chan;
     genvar word;
@@ -53,43 +53,71 @@ module swap_detector (
             wire [11:0] word_sum = {2'b00, sig_sum[10*chan +: 10]};
             wire [2:0]  index    = sig_index[3*chan +: 3];
             wire        write    = sig_write[chan];
+            wire        commit   = write && index == 3'd7;
 
+            reg  [11:0] disp_running;
+            reg  [11:0] cam_running;
             reg  [11:0] disp_total;
             reg  [11:0] cam_total;
+            reg         flip_expect;
             reg         valid;
 
-            // Word banks load once a frame. They take a plain enable: a gate
-            // in the RTL made their load race the monitor's word register
-            // in zero-delay simulation, and synthesis gates them anyway.
+            // The pair sequencer reads the table every cycle, so a burst is
+            // staged word by word and the whole signature, both sums and the
+            // flip take their place together with the last word. A burst cut
+            // short leaves the table as it was.
             for (word = 0; word < 8; word = word + 1) begin : bank
                 reg [31:0] value;
 
-                always @(posedge clk) begin
-                    if (write && index == word) begin
-                        value <= word_in;
+                if (word < 7) begin : staged
+                    reg [31:0] next;
+
+                    always @(posedge clk) begin
+                        if (write && index == word) begin
+                            next <= word_in;
+                        end
+                    end
+
+                    always @(posedge clk) begin
+                        if (commit) begin
+                            value <= next;
+                        end
+                    end
+                end else begin : last
+                    always @(posedge clk) begin
+                        if (commit) begin
+                            value <= word_in;
+                        end
                     end
                 end
             end
 
-            // signature sums
+            // running sums of the burst
             always @(posedge clk) begin
                 if (write && index == 3'd0) begin
-                    disp_total <= word_sum;
+                    disp_running <= word_sum;
                 end else if (write && !index[2]) begin
-                    disp_total <= disp_total + word_sum;
+                    disp_running <= disp_running + word_sum;
                 end
                 if (write && index == 3'd4) begin
-                    cam_total <= word_sum;
+                    cam_running <= word_sum;
                 end else if (write && index[2]) begin
-                    cam_total <= cam_total + word_sum;
+                    cam_running <= cam_running + word_sum;
                 end
             end
 
-            // A pair counts once its last word is in, with both sums.
+            always @(posedge clk) begin
+                if (commit) begin
+                    disp_total  <= disp_running;
+                    cam_total   <= cam_running + word_sum;
+                    flip_expect <= sig_flip[chan];
+                end
+            end
+
             always @(posedge clk) begin
                 if (rst) begin
                     valid <= 1'b0;
-                end else if (write && index == 3'd7) begin
+                end else if (commit) begin
                     valid <= 1'b1;
                 end
             end
@@ -99,6 +127,7 @@ module swap_detector (
             assign disp_sum[12*chan +: 12]   = disp_total;
             assign cam_sum[12*chan +: 12]    = cam_total;
             assign sig_valid[chan]           = valid;
+            assign flip[chan]                = flip_expect;
         end
     endgenerate
 
@@ -165,6 +194,20 @@ module swap_detector (
     integer block;
     integer stage;
 
+    // A row takes its display signature once, at its first pair, so that
+    // every distance of the row uses the same one.
+    wire       row_start = pair_cam == 3'd0;
+    reg        row_disp_valid;
+    wire       disp_valid = row_start ? sig_valid[pair_disp] : row_disp_valid;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            row_disp_valid <= 1'b0;
+        end else if (row_start) begin
+            row_disp_valid <= sig_valid[pair_disp];
+        end
+    end
+
     // tag shift
     always @(posedge clk) begin
         if (rst) begin
@@ -172,7 +215,7 @@ module swap_detector (
                 tag[stage] <= 8'd0;
             end
         end else begin
-            tag[1] <= {pair_live, pair_cam == 3'd0, pair_cam == CHANNELS - 1, pair_cam == pair_disp, sig_valid[pair_disp] & sig_valid[pair_cam], pair_disp};
+            tag[1] <= {pair_live, row_start, pair_cam == CHANNELS - 1, pair_cam == pair_disp, disp_valid & sig_valid[pair_cam], pair_disp};
             for (stage = 2; stage <= STAGES; stage = stage + 1) begin
                 tag[stage] <= tag[stage-1];
             end
@@ -181,11 +224,13 @@ module swap_detector (
 
     // stage 1, select the pair
     always @(posedge clk) begin
-        pick_disp     <= disp_sig[128*pair_disp +: 128];
-        pick_cam      <= cam_sig[128*pair_cam +: 128];
-        pick_disp_sum <= disp_sum[12*pair_disp +: 12];
-        pick_cam_sum  <= cam_sum[12*pair_cam +: 12];
-        pick_flip     <= flip[pair_disp];
+        if (row_start) begin
+            pick_disp     <= disp_sig[128*pair_disp +: 128];
+            pick_disp_sum <= disp_sum[12*pair_disp +: 12];
+            pick_flip     <= flip[pair_disp];
+        end
+        pick_cam     <= cam_sig[128*pair_cam +: 128];
+        pick_cam_sum <= cam_sum[12*pair_cam +: 12];
     end
 
     // Stage 2 to 4: d'(k) - c'(m(k)) = 16 (d(k) - c(m(k))) - (sum(d) - sum(c)),
