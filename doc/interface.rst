@@ -410,10 +410,12 @@ result burst of channel ``i`` the monitor sets
 
 ``swap = not match and (D(i,j) + SWAP_MARGIN < D(i,i) for some j != i)``,
 
-from signatures received at least 64 cycles before the burst's last beat. A
-pair ``(i, j)`` is compared only once both channels have sent a complete
-signature burst since core reset, so a channel flags no swap before its own
-first signature burst.
+from signatures received at least 64 cycles before the burst's last beat.
+The detector takes both signatures of a burst into its table together with
+the burst's last beat, and the distances of display ``i`` that one decision
+compares are all taken with the same display signature. A pair ``(i, j)`` is
+compared only once both channels have sent a complete signature burst since
+core reset, so a channel flags no swap before its own first signature burst.
 
 A result whose match the variance floor cleared (section 3.6) reports
 ``match`` 0. It therefore leaves ``acc`` alone like any other failing result,
@@ -466,7 +468,9 @@ burst type in ``[31:28]`` and the low 8 bits of the search count in
 
 The signature burst (type ``0xA``) is sent when a display thumbnail completes,
 also when that thumbnail is dropped or ``CTRL.enable`` is 0. Its search count
-and ``flip_expect`` are those at completion.
+and ``flip_expect`` are those at completion, and its camera signature is the
+one kept as the burst starts, so that a camera frame completing while the
+burst is sent reaches the next burst.
 
 ====== ========================================================================
 Beat   Content
@@ -496,9 +500,9 @@ Beat   Content
 
 The search count is the number of searches started since core reset, before
 this one; it wraps at 256 in the header. A cycle with ``rpt_valid`` low ends a
-burst. The channel monitor drops a burst cut short from that beat on (words
-already taken stay) and skips a header of unknown type until ``rpt_valid``
-falls.
+burst. The channel monitor drops a burst cut short from that beat on and
+skips a header of unknown type until ``rpt_valid`` falls. A signature burst
+cut short therefore leaves the swap detector's table as it was.
 
 5. Register ring
 ================
