@@ -30,7 +30,7 @@ export ROUTED_EXTRACTION
 FLOW_STAGES := floorplan grid scan place repair detail cts groute route eco final
 VIEW_CORNERS := slow typical fast
 
-.PHONY: all synth $(FLOW_STAGES) placed routed picture gds handoff abstract check_floorplan port-windows \
+.PHONY: all synth $(FLOW_STAGES) placed routed picture gds handoff handoff-sdc abstract check_floorplan port-windows \
         early clean_flow FORCE
 .DELETE_ON_ERROR:
 
@@ -180,14 +180,54 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/handoff.tcl $(wildcard $(FLO
 	STAGE=handoff CORNER=$* BUILD_DIR=$(BUILD) SDC_DRIVERS=0 \
 	    $(PNR_COMMAND) -log $(@D)/$*.log flow/handoff.tcl > /dev/null || (tail -20 $(@D)/$*.log; exit 1)
 
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN).sdc: \
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: \
     $(HANDOFF)/$(DESIGN)_slow.lib
 
+# The constraints of both sign-off modes, each with its driving cells, in a
+# session of its own: $(DESIGN).sdc in func and $(DESIGN)_shift.sdc in shift.
+HANDOFF_SDC_INPUTS := $(BUILD)/final.odb $(call ROUTED_SPEF,final) flow/handoff_sdc.tcl \
+                      $(SDC_FILE) constraints/lcc_clocks.sdc
+
+$(HANDOFF)/$(DESIGN).sdc: SDC_MODE_OF = func
+$(HANDOFF)/$(DESIGN)_shift.sdc: SDC_MODE_OF = shift
+$(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF_SDC_INPUTS)
+	@mkdir -p $(@D)
+	STAGE=handoff_sdc BUILD_DIR=$(BUILD) SDC_MODE=$(SDC_MODE_OF) SDC_DRIVERS=1 \
+	    HANDOFF_SPEF=$(call ROUTED_SPEF,final) HANDOFF_SDC=$@.new \
+	    $(PNR_COMMAND) -log $(@D)/sdc_$(SDC_MODE_OF).log flow/handoff_sdc.tcl > /dev/null \
+	    || (tail -20 $(@D)/sdc_$(SDC_MODE_OF).log; exit 1)
+	mv $@.new $@
+
+handoff-sdc: $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+
 handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
-         $(foreach view,lef v spef sdc,$(HANDOFF)/$(DESIGN).$(view))
+         $(foreach view,lef v spef,$(HANDOFF)/$(DESIGN).$(view)) handoff-sdc
 
 # The landing checks still name the views abstract.
 abstract: handoff
+
+# ---- Hand-off views of both levels --------------------------------------------
+
+# The partition's views and the top's netlist, parasitics, GDS and the
+# constraints of both sign-off modes, gathered with a manifest.
+HANDOFF_ROOT  := build/handoff
+PART_VIEWS    := lcc_channel.lef lcc_channel_slow.lib lcc_channel_typical.lib lcc_channel_fast.lib \
+                 lcc_channel.v lcc_channel.spef lcc_channel.sdc lcc_channel_shift.sdc
+
+.PHONY: handoff-views
+handoff-views:
+	$(MAKE) DESIGN=lcc_channel handoff gds
+	$(MAKE) DESIGN=lcc_top routed gds handoff-sdc build/flow/lcc_top/final.rcx.spef
+	rm -rf $(HANDOFF_ROOT)
+	mkdir -p $(HANDOFF_ROOT)/lcc_channel $(HANDOFF_ROOT)/lcc_top
+	cp build/flow/lcc_channel/final.gds $(HANDOFF_ROOT)/lcc_channel/lcc_channel.gds
+	cp $(addprefix build/flow/lcc_channel/handoff/,$(PART_VIEWS)) $(HANDOFF_ROOT)/lcc_channel/
+	cp build/flow/lcc_top/final.gds $(HANDOFF_ROOT)/lcc_top/lcc_top.gds
+	cp build/flow/lcc_top/final.v $(HANDOFF_ROOT)/lcc_top/lcc_top.v
+	cp build/flow/lcc_top/final.rcx.spef $(HANDOFF_ROOT)/lcc_top/lcc_top.spef
+	cp build/flow/lcc_top/handoff/lcc_top.sdc build/flow/lcc_top/handoff/lcc_top_shift.sdc $(HANDOFF_ROOT)/lcc_top/
+	@cd $(HANDOFF_ROOT) && find . -type f | sort | xargs sha1sum | tee manifest.txt | wc -l \
+	    | xargs -I{} echo "handoff-views: {} files in $(HANDOFF_ROOT), listed in manifest.txt"
 
 # ---- Early sign-off ---------------------------------------------------------
 

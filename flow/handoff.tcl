@@ -65,8 +65,6 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 
 # ---- Corner-free views ------------------------------------------------------
 
-# The constraints are written with their driving cells, read again once the
-# timing model is out.
 if {$corner eq "slow"} {
     set abstract_options -bloat_occupied_layers
     run_hook handoff
@@ -90,7 +88,4 @@ if {$corner eq "slow"} {
     close $file
     write_verilog $views/$design.v
     file copy -force $build/final.spef $views/$design.spef
-    set ::env(SDC_DRIVERS) 1
-    read_sdc $::env(SDC_FILE)
-    write_sdc $views/$design.sdc
 }

@@ -6,7 +6,8 @@ CHECKS_DIR    := build/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_LEVELS  := lcc_channel lcc_top
 
-.PHONY: check-views scan-flush check-targets check-verdict-path flat-timing clock-tree check-slack check-ir-sum
+.PHONY: check-views scan-flush check-targets check-verdict-path flat-timing clock-tree check-slack check-ir-sum \
+        check-handoff-sdc
 
 # ---- Layout views -----------------------------------------------------------
 
@@ -72,6 +73,15 @@ check-targets:
 check-slack: build/flow/$(DESIGN)/slack_slow.txt build/flow/$(DESIGN)/slack_fast.txt
 	@python3 scripts/check_slack.py --log build/flow/$(DESIGN)/slack_slow.txt --corners slow
 	@python3 scripts/check_slack.py --log build/flow/$(DESIGN)/slack_fast.txt --corners fast
+
+# ---- Hand-off constraints ------------------------------------------------------
+
+# Each level's hand-off SDC must be written in a sign-off mode: func and shift
+# hold both test inputs, and neither sets a timing arc aside.
+check-handoff-sdc:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_handoff_sdc.py --root $(HANDOFF_ROOT) > $(CHECKS_DIR)/handoff_sdc.txt; \
+	    status=$$?; cat $(CHECKS_DIR)/handoff_sdc.txt; exit $$status
 
 # ---- Drop per rail -----------------------------------------------------------
 
