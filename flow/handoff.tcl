@@ -66,6 +66,16 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # ---- Corner-free views ------------------------------------------------------
 
 if {$corner eq "slow"} {
+    # The pin edge band keeps the partition's own wires straight at its pins
+    # and is no part of the block.
+    set die [[ord::get_db_block] getDieArea]
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box yMin] == [$die yMin] && [$box yMax] <= [$die yMin] + [ord::microns_to_dbu 0.2]} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+
     set abstract_options -bloat_occupied_layers
     run_hook handoff
     write_abstract_lef {*}$abstract_options $views/$design.lef

@@ -146,3 +146,40 @@ foreach {group span patterns} $pin_groups {
     }
     puts [format "floorplan: %d %s pins" [llength $names] $group]
 }
+
+# ---- Pin edge band ----------------------------------------------------------
+
+# Up to 0.2 um from the edge the pin layer holds no wire of the partition
+# outside each pin's own column, so every pin leaves the edge straight. A
+# wire that turned just above a pin's end stood 7 nm from it, which the
+# top's router took for an end-of-line fault between the pin and the
+# abstract's obstruction. The band stops short of the via pads on the first
+# row's rail (0.27 um), and the hand-off stage drops it before it writes the
+# abstract.
+set band_layer  [[ord::get_db_tech] findLayer $pin_layer_ver]
+set band_bottom [[$block getDieArea] yMin]
+set band_top    [expr {$band_bottom + [ord::microns_to_dbu 0.2]}]
+set band_gap    [ord::microns_to_dbu 0.054]
+
+set columns {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $band_layer && [$box yMin] == $band_bottom} {
+                lappend columns [list [expr {[$box xMin] - $band_gap}] [expr {[$box xMax] + $band_gap}]]
+            }
+        }
+    }
+}
+
+set x [[$block getDieArea] xMin]
+set band_count 0
+foreach column [concat [lsort -integer -index 0 $columns] [list [list [[$block getDieArea] xMax] 0]]] {
+    lassign $column left right
+    if {$left > $x} {
+        odb::dbObstruction_create $block $band_layer $x $band_bottom $left $band_top
+        incr band_count
+    }
+    set x [expr {max($x, $right)}]
+}
+puts "floorplan: pin edge band of $band_count obstructions around [llength $columns] pins"
