@@ -42,7 +42,11 @@ if {$sdc_mode ne "shift"} {
     set_output_delay {*}$core_budget -min 0   $stream_outputs
     set_input_delay  {*}$core_budget -max 205 $core_scan_in
     set_input_delay  {*}$core_budget -min 0   $core_scan_in
-    set_output_delay {*}$core_budget -max 140 $core_scan_out
+
+    # The scan outputs of u_channel5 are the top's scan_out ports, whose
+    # 200 ps budget also pays for about 115 ps of repeated wire and for the
+    # partition's registers being clocked about 95 ps after the top's.
+    set_output_delay {*}$core_budget -max 380 $core_scan_out
     set_output_delay {*}$core_budget -min 0   $core_scan_out
 }
 

@@ -64,12 +64,14 @@ name      = ["cam_tready", "disp_tready", "verdict_*", "rpt_*"]
 modes     = ["func"]
 output_ns = [0.0, 0.140]
 
-# scan and test ports while they are free in functional mode, alike
+# scan and test ports while they are free in functional mode, alike; the
+# scan outputs of the last partition are the top's scan ports, whose budget
+# leaves 380 ps to the partition (constraints of the partition)
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
 modes     = ["func"]
 input_ns  = [0.0, 0.205]
-output_ns = [0.0, 0.140]
+output_ns = [0.0, 0.380]
 
 # register ring, partition to partition
 [[timing.port]]

@@ -47,9 +47,10 @@ vars = { SDC_MODE = "shift" }
 # Scan and test ports carry data in shift only, but in functional mode
 # scan_in reaches the first flop of the top's segment and scan_out carries
 # the last flop of each chain in u_channel5. Both run 190 to 290 um through
-# the lower west channel. A budget of 200 ps leaves 488 ps after the clock
-# edge, which covers the partition's 193 ps to its scan_out pin and the
-# repeated run to the port.
+# the lower west channel. A budget of 200 ps leaves 488 ps after the top's
+# mean clock arrival. The partition's own 380 ps budget at its scan outputs
+# leaves it 308 ps after its mean arrival, which lies about 45 ps after the
+# top's, and the repeated run to the port takes about 115 ps.
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
 modes     = ["func"]
