@@ -6,6 +6,14 @@
 Cowes-LCC variance floor ECO
 ============================
 
+The variance floor ECO built release 1.0 (commit 25655ba) on the routed
+partition of the design as frozen before it. Its RTL and bench patches are
+part of ``rtl/`` and ``tb/`` since commit 07568d6, and later layouts are
+built from that RTL by the flow. The scripts, make include and sign-off
+configurations of this folder are kept as they ran and are not part of the
+build or CI. They run at commit e41474e, where ``eco/eco.mk`` was included
+by the Makefile and the configurations stood in ``signoff/``.
+
 1. Sources
 ==========
 

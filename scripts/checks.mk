@@ -9,8 +9,8 @@ include scripts/own.mk
 ci:
 	scripts/ci.sh
 
-# Both levels from their sources to GDS, the ECO on them, the sign-off
-# command on the ECO's configurations and every own check. It runs outside
-# CI, for about four and a half hours.
+# Both levels from their sources to GDS, the hand-off views, the sign-off
+# command on both levels and every own check. It runs outside CI, for about
+# two hours.
 signoff:
 	scripts/signoff.sh

@@ -54,48 +54,33 @@ signoff_level() {
 
 # ---- Schedule -----------------------------------------------------------------
 #
-# The partition's ECO sign-off needs only the ECO partition, so it starts as
-# soon as that is built. The top, the top's ECO stage and the hand-off views
-# are built beside it, and the own checks then run beside both sign-off runs,
-# on OWN_THREADS threads where a check takes a count. The top's levels check
-# needs the partition's own run to have passed on the same GDS, so the top is
-# signed off once the partition's run has ended. The IR sum reads both
-# runs' reports and comes last. Each step's thread count is fixed, so the
-# builds repeat exactly, whatever runs beside them.
+# The partition's sign-off needs only the partition, so it starts as soon as
+# that is built. The top and the hand-off views are built beside it, and the
+# own checks then run beside both sign-off runs, on OWN_THREADS threads where
+# a check takes a count. The top's levels check needs the partition's own run
+# to have passed on the same GDS, so the top is signed off once the
+# partition's run has ended. The IR sum reads both runs' reports and comes
+# last. Each step's thread count is fixed, so the builds repeat exactly,
+# whatever runs beside them.
 
 OWN_THREADS=${OWN_THREADS:-4}
 
-# ---- Build of the partition and its ECO -----------------------------------------
+# ---- Partition ---------------------------------------------------------------------
 
 step build_partition  make DESIGN=lcc_channel THREADS="$THREADS" routed handoff gds
-step build_eco        make DESIGN=lcc_channel ECO_THREADS="$THREADS" eco-partition eco-gds eco-handoff
 
-# ---- Partition sign-off, beside the top's build and the own checks ---------------
-
-# The configurations before the ECO keep the verdict of the closure run, so
-# the ECO's are run here.
-step signoff_partition signoff_level lcc_channel_eco &
+step signoff_partition signoff_level lcc_channel &
 partition_pid=$!
 
-# The top before the ECO, re-timed with the ECO partition, and the hand-off
-# views of all four
+# ---- Top and hand-off views ----------------------------------------------------------
+
 step build_top        make DESIGN=lcc_top THREADS="$THREADS" routed gds build/flow/lcc_top/final.rcx.spef
-step build_eco_top    make DESIGN=lcc_channel ECO_THREADS="$THREADS" eco-top
 step handoff_views    make handoff-views
 
 # ---- Own checks, beside the sign-off runs --------------------------------------
 
 own_checks() {
-    # The ECO build
-    step eco_count        make DESIGN=lcc_channel eco-count
-    step eco_equiv        make DESIGN=lcc_channel ECO_THREADS="$OWN_THREADS" eco-equiv
-    step eco_slack_part   make DESIGN=lcc_channel eco-check-slack
-    step eco_slack_top    make DESIGN=lcc_channel eco-top-slack
-    step eco_top_same     make DESIGN=lcc_channel eco-top-unchanged
-    step eco_scan_part    make DESIGN=lcc_channel ECO_THREADS="$OWN_THREADS" THREADS="$OWN_THREADS" eco-scan-flush
-    step eco_flat_timing  make DESIGN=lcc_channel THREADS=4 eco-flat-timing
-
-    # The layouts before the ECO, on which the ECO stands
+    step handoff_sdc      make check-handoff-sdc
     step slack_part       make DESIGN=lcc_channel check-slack
     step slack_top        make DESIGN=lcc_top check-slack
     step floorplan_part   make DESIGN=lcc_channel check_floorplan
@@ -117,12 +102,12 @@ own_pid=$!
 # ---- Top sign-off ---------------------------------------------------------------
 
 wait "$partition_pid"
-step signoff_top       signoff_level lcc_top_eco
+step signoff_top       signoff_level lcc_top
 wait "$own_pid"
 
 # ---- Checks over both sign-off runs ------------------------------------------------
 
-step eco_ir_sum       make DESIGN=lcc_channel eco-ir-sum
+step ir_sum           make check-ir-sum
 
 failed=$(grep -c '^[a-z_0-9]* *FAIL ' "$SUMMARY")
 echo "$failed failed" | tee -a "$SUMMARY"
