@@ -790,8 +790,9 @@ def report(r):
         flags = s.flags
         lines.append('channel %d search %d  display frame %d  %d hypotheses' % (
             channel, s.number, s.display['seq'], res.count))
-        slots = ', '.join('%d:%d' % (d, s.frames[d][0]) for d in sorted(s.frames))
-        lines.append('  delay:camera frame  %s' % (slots or 'none valid'))
+        for view in s.views:
+            slots = ', '.join('%d:%d' % (d, view.frames[d][0]) for d in sorted(view.frames))
+            lines.append('  delay:camera frame  %s' % (slots or 'none valid'))
         lines.append('  display sums        SyL %d  SyG %d  Syy %d  vary %d' % (res.syl, res.syg, res.syy, res.vary))
         lines.append('  winner              %s' % describe_hyp(res.winner, res.vary))
         lines.append('  runner-up           %s' % describe_hyp(res.runner_up, res.vary))
@@ -807,8 +808,8 @@ def report(r):
                 floor, varx, varx >> m.FLOOR_SHIFT, flags['cleared']))
         lines.append('  RESULT 0x%04x' % m.result_word(s.fields))
         if s.latency is not None:
-            lines.append('  latency             %d to %d cycles (camera frame %d)' % (
-                s.latency[0], s.latency[2], s.winner_seq))
+            frame = 'either slot map' if s.winner_seq is None else 'camera frame %d' % s.winner_seq
+            lines.append('  latency             %d to %d cycles (%s)' % (s.latency[0], s.latency[2], frame))
         if hasattr(s, 'distances'):
             lines.append('  swap distances      %s' % ' '.join('-' if d is None else str(d) for d in s.distances))
         lines.append('')

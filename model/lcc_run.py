@@ -2,6 +2,7 @@
 # lcc_run.py  Case script builder and the model that runs it
 # ----------------------------------------------------------------------------
 
+import itertools
 import sys
 
 import lcc_model as m
@@ -24,6 +25,7 @@ OP_CHECK_LAT = 0x08
 OP_RESET_CORE = 0x09
 OP_RESET_RING = 0x0A
 OP_MARK = 0x0B
+OP_PAIR_FRAME = 0x0C
 READS = (OP_CHECK_REG, OP_CHECK_LAT)
 
 WORDS = 16
@@ -261,6 +263,21 @@ class Search:
     pass
 
 
+def filled_slot(frame):
+    slot = Slot()
+    slot.valid = True
+    slot.thumb = frame['thumb']
+    slot.sof = frame['sof']
+    slot.seq = frame['seq']
+    return slot
+
+
+def search_outcome(result):
+    """Everything that a search reports, timestamps aside."""
+    varx = result.winner.varx if result.winner else None
+    return (result.count, result.q_win, result.q_run, result.q_other, m.winner_fields(result), varx)
+
+
 class Channel:
     def __init__(self, index, runner):
         self.index = index
@@ -308,32 +325,47 @@ class Channel:
         """A search may or may not have ended at now."""
         return self.running is not None and not now.before(self.running.end)
 
-    def start(self, display, start):
+    def start(self, display, start, pending=None):
+        """pending: a camera frame that may complete before or after start."""
         run = Search()
         run.display = display
         run.start = start
         regs = self.regs
         run.snap = {k: regs[k] for k in SNAPSHOT}
         extent = extent_limited(regs[EXTENT])
-        run.slot_of = {}
-        for delay in range(extent[2] + 1):
-            slot = (self.newest - delay) % 8
-            if self.slots[slot].valid:
-                run.slot_of[delay] = slot
-        run.frames = {d: (self.slots[s].seq, self.slots[s].sof) for d, s in run.slot_of.items()}
-        cameras = {d: self.slots[s].thumb for d, s in run.slot_of.items()}
-        run.result = m.search(display['thumb'], cameras, extent)
+        maps = [(self.slots, self.newest)]
+        if pending is not None:
+            slots = list(self.slots)
+            newest = (self.newest + 1) % 8
+            slots[newest] = filled_slot(pending)
+            maps.append((slots, newest))
+
+        # One view of the search for each slot map that it may freeze
+        run.views = []
+        for slots, newest in maps:
+            view = Search()
+            view.slot_of = {}
+            for delay in range(extent[2] + 1):
+                slot = (newest - delay) % 8
+                if slots[slot].valid:
+                    view.slot_of[delay] = slot
+            view.frames = {d: (slots[s].seq, slots[s].sof) for d, s in view.slot_of.items()}
+            cameras = {d: slots[s].thumb for d, s in view.slot_of.items()}
+            view.result = m.search(display['thumb'], cameras, extent)
+            view.release = {}
+            done = 0
+            for delay in sorted(view.slot_of, reverse=True):
+                count = sum(1 for h in view.result.hyps if h.delay == delay)
+                done += count
+                lo = (done - 1) * m.SAMPLES // LANES_FAST
+                _, nom, hi = search_span(done)
+                view.release[delay] = start.plus((lo, nom, hi))
+            run.views.append(view)
+        if len({search_outcome(view.result) for view in run.views}) > 1:
+            raise TimingError('channel %d: search result depends on a camera frame completing beside its start' % self.index)
+        run.result = run.views[0].result
         run.number = self.searches
         self.searches += 1
-
-        run.release = {}
-        done = 0
-        for delay in sorted(run.slot_of, reverse=True):
-            count = sum(1 for h in run.result.hyps if h.delay == delay)
-            done += count
-            lo = (done - 1) * m.SAMPLES // LANES_FAST
-            _, nom, hi = search_span(done)
-            run.release[delay] = start.plus((lo, nom, hi))
         run.end = Time.join((start,), search_span(run.result.count))
         self.running = run
 
@@ -355,12 +387,20 @@ class Channel:
 
         # A slot is refilled only after its delay is released, so the frame
         # frozen at the start is the one stamped when the winner became best.
+        # Where the start may freeze either of two slot maps, the latency
+        # spans both and names no camera frame.
         run.latency = None
         if result.winner is not None:
-            seq, cam_sof = run.frames[result.winner.delay]
-            lo, nom, hi = run.display['sof'].minus(cam_sof)
-            run.latency = (lo + STAMP_OFFSET - PIPE_SKEW, nom + STAMP_OFFSET, hi + STAMP_OFFSET + PIPE_SKEW)
-            run.winner_seq = seq
+            spans = []
+            frames = set()
+            for view in run.views:
+                seq, cam_sof = view.frames[result.winner.delay]
+                spans.append(run.display['sof'].minus(cam_sof))
+                frames.add(seq)
+            lo = min(span[0] for span in spans)
+            hi = max(span[2] for span in spans)
+            run.latency = (lo + STAMP_OFFSET - PIPE_SKEW, spans[0][1] + STAMP_OFFSET, hi + STAMP_OFFSET + PIPE_SKEW)
+            run.winner_seq = frames.pop() if len(frames) == 1 else None
         self.snap = run.snap
         self.last = run
         top.report(self.index, run)
@@ -383,12 +423,16 @@ class Channel:
             raise TimingError('channel %d: display row meets the end of a search' % self.index)
         return True
 
-    def display_done(self, display, now):
+    def display_done(self, display, now, pending=None):
+        """pending: a camera frame that may complete before or after now."""
         self.settle(now)
         newest = self.slots[self.newest]
-        cam_sig = m.signature(newest.thumb) if newest.valid else m.CAMERA_SIGNATURE_WITHOUT_SLOT
+        cam_sigs = [m.signature(newest.thumb) if newest.valid else m.CAMERA_SIGNATURE_WITHOUT_SLOT]
+        if pending is not None:
+            cam_sigs.append(m.signature(pending['thumb']))
         flip_expect = (self.regs[CH_CTRL] >> 1) & 1
-        self.runner.top.signature(self.index, now.plus(PIPELINE), m.signature(display['thumb']), cam_sig, flip_expect)
+        self.runner.top.signature(self.index, now.plus(PIPELINE), m.signature(display['thumb']),
+                                  tuple(dict.fromkeys(cam_sigs)), flip_expect)
         if display['dropped']:
             self.disp_drop = m.sat_inc(self.disp_drop)
             return
@@ -398,9 +442,11 @@ class Channel:
             raise TimingError('channel %d: display completes while a search may be ending' % self.index)
         assert self.waiting is None
         if self.running is not None:
+            if pending is not None:
+                raise TimingError('channel %d: display waits while a camera frame completes beside it' % self.index)
             self.waiting = display
         else:
-            self.start(display, now)
+            self.start(display, now, pending)
 
     def camera_bind(self, now):
         """First thumbnail row written; returns False when the frame is dropped."""
@@ -409,13 +455,23 @@ class Channel:
         run = self.running
         if run is None:
             return True
-        for delay, used in run.slot_of.items():
+        kept = set()
+        for view in run.views:
+            kept.add(self.camera_kept(view, slot, now))
+        if len(kept) > 1:
+            raise TimingError('channel %d: camera row meets a search of either slot map' % self.index)
+        if kept.pop():
+            return True
+        self.cam_drop = m.sat_inc(self.cam_drop)
+        return False
+
+    def camera_kept(self, view, slot, now):
+        for delay, used in view.slot_of.items():
             if used != slot:
                 continue
-            if run.release[delay].before(now):
+            if view.release[delay].before(now):
                 return True
-            if now.before(run.release[delay]):
-                self.cam_drop = m.sat_inc(self.cam_drop)
+            if now.before(view.release[delay]):
                 return False
             raise TimingError('channel %d: camera row meets the release of delay %d' % (self.index, delay))
         return True
@@ -425,10 +481,7 @@ class Channel:
         if self.waiting is not None and self.open_at(now):
             raise TimingError('channel %d: camera frame completes as a waiting search may start' % self.index)
         slot = (self.newest + 1) % 8
-        self.slots[slot].valid = True
-        self.slots[slot].thumb = frame['thumb']
-        self.slots[slot].sof = frame['sof']
-        self.slots[slot].seq = frame['seq']
+        self.slots[slot] = filled_slot(frame)
         self.newest = slot
 
     # registers
@@ -485,14 +538,15 @@ class Top:
         self.last_q = [0] * CHANNELS
         self.lat_flag = [0] * CHANNELS
         self.bursts = [[] for _ in range(CHANNELS)]
-        self.sigs = [[(None, m.SIGNATURE_BEFORE_REPORT, m.SIGNATURE_BEFORE_REPORT, 0)] for _ in range(CHANNELS)]
+        self.sigs = [[(None, m.SIGNATURE_BEFORE_REPORT, (m.SIGNATURE_BEFORE_REPORT,), 0)] for _ in range(CHANNELS)]
 
     def thresh(self, channel):
         limits = self.regs[THR_LIMITS]
         return m.thresh_from_acc(self.acc[channel], self.regs[THR_MARGIN] & 0xFF, limits & 0xFF, limits >> 8)
 
-    def signature(self, channel, when, display_sig, camera_sig, flip_expect):
-        self.sigs[channel].append((when, display_sig, camera_sig, flip_expect))
+    def signature(self, channel, when, display_sig, camera_sigs, flip_expect):
+        """camera_sigs: every camera signature that the burst may carry."""
+        self.sigs[channel].append((when, display_sig, camera_sigs, flip_expect))
 
     def report(self, channel, run):
         flags = run.flags
@@ -506,29 +560,32 @@ class Top:
         self.bursts[channel].append((run.end, flags['match'], self.regs[SWAP_MARGIN], run))
 
     def signatures_at(self, channel, deadline):
-        """Signatures that may be the newest one held at deadline."""
+        """Signatures that the table may hold at deadline: the newest one
+        received at least SIGNATURE_AGE cycles before it, and any later one
+        that may have arrived by then."""
         history = self.sigs[channel]
         candidates = []
+        age = (SIGNATURE_AGE, SIGNATURE_AGE, SIGNATURE_AGE)
         for entry in reversed(history):
             when = entry[0]
-            if when is None or when.plus((SIGNATURE_AGE, SIGNATURE_AGE, SIGNATURE_AGE)).before(deadline.plus((1, 1, 1))):
+            if when is None or when.plus(age).before(deadline.plus((1, 1, 1))):
                 candidates.append(entry)
                 break
-            if not deadline.before(when.plus((SIGNATURE_AGE, SIGNATURE_AGE, SIGNATURE_AGE))):
+            if not deadline.before(when):
                 candidates.append(entry)
         return candidates
 
     def swap_of(self, channel, burst):
         end, match, margin, run = burst
         own = self.signatures_at(channel, end)
-        others = [self.signatures_at(j, end) for j in range(CHANNELS)]
-        values = set()
-        choices = [[]]
+        cameras = []
         for j in range(CHANNELS):
-            choices = [c + [entry] for c in choices for entry in others[j]]
+            sigs = [sig for entry in self.signatures_at(j, end) for sig in entry[2]]
+            cameras.append(list(dict.fromkeys(sigs)))
+        values = set()
         for mine in own:
-            for chosen in choices:
-                distances = [m.signature_distance(mine[1], chosen[j][2], mine[3]) for j in range(CHANNELS)]
+            for chosen in itertools.product(*cameras):
+                distances = [m.signature_distance(mine[1], chosen[j], mine[3]) for j in range(CHANNELS)]
                 values.add(int(m.swap_flag(match, distances, channel, margin)))
                 run.distances = distances
         return values.pop() if len(values) == 1 else None
@@ -732,6 +789,39 @@ class Runner:
         self.emit(OP_CAM_FRAME if camera else OP_DISP_FRAME, mask, *words, width, height, lines,
                   flags, fault, fault_line, fault_count)
         start = self.now
+        events, length = self.stream_events(camera, images, start, 0, width, height, lines, flags,
+                                            fault, fault_line, fault_count, abandon)
+        self.run_events(start, events)
+        self.frames_sent(camera, images, start, length)
+        self.last_beat = start.plus((length, length, length))
+        self.step((length, length, length))
+
+    def pair(self, cameras, displays, offset, width=64, height=32):
+        """Camera and display frames on the same channels, the camera frame
+        starting offset cycles after the display frame (before it when
+        negative). Both are clean frames of one size."""
+        assert set(cameras) == set(displays)
+        mask = 0
+        for i in cameras:
+            mask |= 1 << i
+        words = [cameras.get(i, 0) for i in range(CHANNELS)] + [displays.get(i, 0) for i in range(CHANNELS)]
+        self.emit(OP_PAIR_FRAME, mask, *words, offset & 0xFFFFFFFF, width | height << 16)
+        start = self.now
+        cam_first = max(0, offset)
+        disp_first = max(0, -offset)
+        cam_events, cam_length = self.stream_events(True, cameras, start, cam_first, width, height)
+        disp_events, disp_length = self.stream_events(False, displays, start, disp_first, width, height)
+        self.run_events(start, sorted(cam_events + disp_events, key=lambda event: event[0]))
+        length = max(cam_first + cam_length, disp_first + disp_length)
+        self.frames_sent(True, cameras, start, length)
+        self.frames_sent(False, displays, start, length)
+        self.last_beat = start.plus((length, length, length))
+        self.step((length, length, length))
+
+    def stream_events(self, camera, images, start, first, width, height, lines=0, flags=0,
+                      fault=FAULT_NONE, fault_line=0, fault_count=0, abandon=False):
+        """Builder events of one frame on each channel, whose first beat
+        comes first cycles after start: (cycle, camera, channel, event)."""
         length = 0
         events = []
         for i in sorted(images):
@@ -747,18 +837,21 @@ class Runner:
             builder = ch.cam if camera else ch.disp
             base_reg = CAM_RECIP if camera else DISP_RECIP
             abandoned = False
-            for cycle, (pixels, tuser, tlast) in enumerate(beats):
+            for beat, (pixels, tuser, tlast) in enumerate(beats):
+                cycle = first + beat
                 tdata = beat_word(camera, pixels)
                 lumas = m.unpack_cam_beat(tdata) if camera else m.unpack_disp_beat(tdata)
                 at = start.plus((cycle, cycle, cycle))
                 for event in builder.beat(lumas, tuser, tlast, ch.builder_config(base_reg), at):
-                    events.append((cycle, i, event))
+                    events.append((cycle, camera, i, event))
                     abandoned = abandoned or event[0] == 'abandon'
             if abandoned != abandon:
                 raise m.CaseError('channel %d: %s frame %d %s under the short-line limit' % (
                     i, 'camera' if camera else 'display', ch.cam_seq if camera else ch.disp_seq,
                     'abandons a frame' if abandoned else 'abandons no frame'))
-        self.run_events(camera, start, events)
+        return events, length
+
+    def frames_sent(self, camera, images, start, length):
         for i in images:
             ch = self.channels[i]
             if camera:
@@ -766,11 +859,34 @@ class Runner:
             else:
                 ch.disp_seq += 1
             ch.status_time = Time.join((start.plus((length, length, length)),), PIPELINE)
-        self.last_beat = start.plus((length, length, length))
-        self.step((length, length, length))
 
-    def run_events(self, camera, start, events):
-        for cycle, i, event in events:
+    def completions_in_either_order(self, events):
+        """Moves a camera completion that may fall on either side of its
+        channel's display completion to just after it, and returns the
+        channels whose display completion has one pending."""
+        done = {}
+        for k, (cycle, camera, i, event) in enumerate(events):
+            if event[0] == 'done':
+                done[(camera, i)] = k
+        pending = set()
+        moved = []
+        for (camera, i), k in done.items():
+            if not camera or (False, i) not in done:
+                continue
+            apart = abs(events[k][0] - events[done[(False, i)]][0])
+            if apart <= PIPELINE[2] - PIPELINE[0]:
+                pending.add(i)
+                moved.append(k)
+        ordered = [event for k, event in enumerate(events) if k not in moved]
+        for k in moved:
+            i = events[k][2]
+            after = next(n for n, event in enumerate(ordered) if event[2] == i and not event[1] and event[3][0] == 'done')
+            ordered.insert(after + 1, events[k])
+        return ordered, pending
+
+    def run_events(self, start, events):
+        events, pending = self.completions_in_either_order(events)
+        for cycle, camera, i, event in events:
             ch = self.channels[i]
             at = start.plus((cycle, cycle, cycle))
             kind = event[0]
@@ -801,9 +917,16 @@ class Runner:
                     frame['thumb'] = event[1]
                     frame['done'] = Time.join((at,), PIPELINE)
                     self.save_thumb(i, 'display', frame['seq'], event[1])
-                    ch.display_done(frame, frame['done'])
+                    camera_frame = None
+                    if i in pending and ch.cam_frame['bound']:
+                        camera_frame = dict(ch.cam_frame, thumb=self.completed_thumb(events, i))
+                    ch.display_done(frame, frame['done'], camera_frame)
                 elif kind == 'abandon':
                     self.notes.append('display frame %d of channel %d abandoned' % (ch.disp_frame['seq'], i))
+
+    @staticmethod
+    def completed_thumb(events, channel):
+        return next(event[1] for _, camera, i, event in events if camera and i == channel and event[0] == 'done')
 
     def save_thumb(self, channel, stream, seq, thumb):
         self.thumbs.append((channel, stream, seq, thumb))
@@ -895,7 +1018,9 @@ class Runner:
             self.check_reg(1 + i, address)
         self.check_reg(0, THRESH + i)
         ch = self.channels[i]
-        if ch.last is not None and ch.last.latency is not None:
+        if ch.last is not None and ch.last.latency is not None and ch.last.winner_seq is None:
+            self.notes.append('CHECK_LAT of channel %d left out: either camera frame may be the winner' % i)
+        elif ch.last is not None and ch.last.latency is not None:
             self.emit(OP_CHECK_LAT, i, ch.last.display['seq'], ch.last.winner_seq, STAMP_OFFSET + PIPE_SKEW)
             self.ring_step(READS, 2)
         elif ch.last is not None:

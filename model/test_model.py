@@ -450,6 +450,53 @@ class Timeline(unittest.TestCase):
         r.wait(run.PIPELINE[2] + run.STATUS_LAG)
         r.check_reg(1, run.STATUS)
 
+    def test_recent_signature_may_count(self):
+        # A signature received less than 64 cycles before a result may be in
+        # the table; one received after the result's last beat may not.
+        r = self.runner()
+        top = r.top
+        first = r.now
+        top.signature(0, first, (1,) * 16, ((2,) * 16,), 0)
+        r.wait(1000)
+        second = r.now
+        top.signature(0, second, (3,) * 16, ((4,) * 16,), 0)
+        held = top.signatures_at(0, second.plus((10, 10, 10)))
+        self.assertEqual([entry[1] for entry in held], [(3,) * 16, (1,) * 16])
+        self.assertEqual([entry[1] for entry in top.signatures_at(0, second.plus((-10, -10, -10)))], [(1,) * 16])
+
+    def test_camera_beside_display(self):
+        # A camera frame that ends 8 cycles after the display frame may be
+        # the newest slot at the display's completion or not. A level step
+        # changes neither the score nor the zero-mean signature.
+        r = self.runner()
+        r.write([0], run.EXTENT, run.extent_word(0, 0, 0, 1))
+        first = r.image([[60 + (x * y) % 11 for x in range(64)] for y in range(32)])
+        second = r.image([[90 + (x * y) % 11 for x in range(64)] for y in range(32)])
+        r.cam({0: first})
+        r.pair({0: second}, {0: first}, 8)
+        entry = r.top.sigs[0][-1]
+        self.assertEqual(len(entry[2]), 2)
+        self.assertEqual(len(r.channels[0].running.views), 2)
+        r.wait_done([0])
+        self.assertIsNone(r.channels[0].last.winner_seq)
+        self.assertEqual(r.channels[0].newest, 2)
+
+    def test_search_depends_on_camera(self):
+        r = self.runner()
+        r.write([0], run.EXTENT, run.extent_word(0, 0, 0, 1))
+        first = r.image([[60 + (x * y) % 11 for x in range(64)] for y in range(32)])
+        other = r.image([[60 + (x + 3 * y) % 13 for x in range(64)] for y in range(32)])
+        r.cam({0: first})
+        self.assertRaises(m.TimingError, r.pair, {0: other}, {0: first}, -8)
+
+    def test_camera_apart_from_display(self):
+        r = self.runner()
+        first = r.image([[60 + (x + y) % 7 for x in range(64)] for y in range(32)])
+        r.cam({0: first})
+        r.pair({0: first}, {0: first}, 300)
+        self.assertEqual(len(r.top.sigs[0][-1][2]), 1)
+        self.assertEqual(len(r.channels[0].running.views), 1)
+
     def test_stale_after_one_unit(self):
         r = self.runner()
         r.write('top', run.STALE_LIMIT, 1)
