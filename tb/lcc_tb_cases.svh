@@ -16,6 +16,7 @@ localparam int OP_CHECK_LAT  = 'h08;
 localparam int OP_RESET_CORE = 'h09;
 localparam int OP_RESET_RING = 'h0A;
 localparam int OP_MARK       = 'h0B;
+localparam int OP_PAIR_FRAME = 'h0C;
 
 localparam int COMMAND_WORDS = 16;
 localparam int COMMANDS      = 2048;
@@ -219,6 +220,27 @@ task automatic play_command(input int index, input logic [31:0] word [COMMAND_WO
             for (int c = 0; c < channel_count; c++) images[c] = int'(word[2 + c]);
             stream_frames(word[0] == OP_CAM_FRAME ? CAMERA : DISPLAY, word[1][5:0], images, int'(word[8]), int'(word[9]),
                           int'(word[10]), int'(word[11]), int'(word[12]), int'(word[13]), int'(word[14]));
+        end
+
+        // Both streams start from one falling edge, so the first beats at
+        // the top ports are exactly the offset apart.
+        OP_PAIR_FRAME: begin
+            int cameras [CHANNELS];
+            int displays [CHANNELS];
+            int offset;
+            int width;
+            int height;
+            for (int c = 0; c < channel_count; c++) begin
+                cameras[c]  = int'(word[2 + c]);
+                displays[c] = int'(word[8 + c]);
+            end
+            offset = int'(word[14]);
+            width  = int'(word[15][15:0]);
+            height = int'(word[15][31:16]);
+            fork
+                stream_frames(CAMERA, word[1][5:0], cameras, width, height, 0, 0, FAULT_NONE, -1, 0, offset > 0 ? offset : 0);
+                stream_frames(DISPLAY, word[1][5:0], displays, width, height, 0, 0, FAULT_NONE, -1, 0, offset < 0 ? -offset : 0);
+            join
         end
 
         OP_WAIT: core_wait(longint'(word[1]));

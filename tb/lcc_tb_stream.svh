@@ -211,12 +211,15 @@ for (genvar s = 0; s < 2; s++) begin : g_stream
     end
 end
 
-// Sends one frame on every channel in the mask, all starting on one edge.
-// Frames of both streams may run at once from two callers.
+// Sends one frame on every channel in the mask, all starting on one edge,
+// that edge being delay cycles after the next falling edge. Frames of both
+// streams may run at once from two callers.
 task automatic stream_frames(input int stream, input logic [5:0] mask, input int images [CHANNELS], input int width, input int height,
-                             input int lines_sent, input int flags, input int fault, input int fault_line, input int fault_count);
+                             input int lines_sent, input int flags, input int fault, input int fault_line, input int fault_count,
+                             input int delay = 0);
     bit waiting;
     @(negedge clk_core);
+    repeat (delay) @(negedge clk_core);
     for (int c = 0; c < channel_count; c++) begin
         if (mask[c]) begin
             frame_image[stream][c]       = images[c];
