@@ -48,9 +48,9 @@
       "+test=workload",
       "+test=cases +cases=r1_scores,r7_black,single_delay,rgb_display,faint_scores",
       "+test=cases +cases=r2_static_flip,r3_overlap",
-      "+test=cases +cases=r4_swap_pan,busy_cameras",
+      "+test=cases +cases=r4_swap_pan,busy_cameras,swap_resend",
       "+test=cases +cases=r9_framing,uniform_lines",
-      "+test=cases +cases=wrong_view,r8_reset",
+      "+test=cases +cases=wrong_view,r8_reset,swap_cam_end",
       "+test=ring",
       "+test=reset_domains",
       "+test=reset_sweep",

@@ -23,9 +23,9 @@ BENCH_RUNS := workload scores delays swap framing monitor reset_search ring rese
 BENCH_ARGS_workload      := +test=workload
 BENCH_ARGS_scores        := +test=cases +cases=r1_scores,r7_black,single_delay,rgb_display,faint_scores
 BENCH_ARGS_delays        := +test=cases +cases=r2_static_flip,r3_overlap
-BENCH_ARGS_swap          := +test=cases +cases=r4_swap_pan,busy_cameras
+BENCH_ARGS_swap          := +test=cases +cases=r4_swap_pan,busy_cameras,swap_resend
 BENCH_ARGS_framing       := +test=cases +cases=r9_framing,uniform_lines
-BENCH_ARGS_monitor       := +test=cases +cases=wrong_view
+BENCH_ARGS_monitor       := +test=cases +cases=wrong_view,swap_cam_end
 BENCH_ARGS_reset_search  := +test=cases +cases=r8_reset
 BENCH_ARGS_ring          := +test=ring
 BENCH_ARGS_reset_domains := +test=reset_domains
