@@ -360,7 +360,7 @@ not flat. A flat region clears ``match``, and ``live`` and ``mirror`` then
 follow the rules above with that ``match``. Scores, margins, winner fields,
 latency, timestamps and signatures are reported as without the floor.
 ``F`` = 0 never makes a region flat, so with ``SPARE0`` = 0 every output is
-that of the design as frozen before the variance floor ECO.
+that of a design without the floor.
 
 A search with no valid slot, or with every extent narrowed to nothing, ends
 with ``no_result``, all scores 0 and ``match`` 0 whatever the floor. The
@@ -604,9 +604,8 @@ Address   Name               Access Reset     Fields
 0x30      ``SNAP_SPARE1``    RO     0x0000    ``SPARE1`` as frozen by the last search
 ========= ================== ====== ========= =================================================
 
-``SPARE0`` and ``SNAP_SPARE0`` keep their names from the design as frozen
-before the variance floor ECO, which holds ``SPARE0`` as a plain spare,
-carried to the core and the snapshot without effect.
+``SPARE0`` and ``SNAP_SPARE0`` keep the names of the spare register whose
+place the variance floor took.
 
 Every read-write register stores all 16 bits. Bits outside the fields in the
 table read back as written and have no effect, and unused bits of read-only

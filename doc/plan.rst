@@ -626,16 +626,13 @@ Chain k of the top runs through its own segment and then through
 Clock gates are ``clock_gate`` wrappers. Their test enable is 1 in shift mode,
 so every gated register shifts.
 
-10. Variance floor ECO
-======================
+10. Variance floor
+==================
 
 A match must not count when the camera region is nearly flat, because a
 capped lens facing a blank display can score high. The variance floor that
-the Cowes-LCC interface specifies in section 3.6 clears such a match. It is
-added after sign-off as an ECO on the partition, with outline, pins and
-macro placement kept. The change must stay within 1% of the partition's
-instances (about 700 of the 72,810 routed), and it holds in all six
-placements because they are one master.
+the Cowes-LCC interface specifies in section 3.6 clears such a match. It
+lies in the partition, so it holds in all six placements.
 
 The floor ``F`` is ``SNAP_SPARE0``, and the match is cleared when the
 winner's varx is below ``F * 2^20``. With 1,152 samples of each kind,
@@ -648,11 +645,11 @@ of ``SPARE0`` stands for 0.790 of summed per-sample variance, and the full
 scale of 65,535 for about 51,800. varx is at most 4.31e10 (section 3.3), so
 its bits ``[35:20]`` never exceed 41,148 and a larger floor clears every
 match. A varx equal to ``F * 2^20`` keeps the match. ``F`` = 0 clears none,
-so at the reset value of ``SPARE0`` every output is exactly that of the
-frozen design. ``F`` is frozen with the snapshot, so a new floor acts from
+so at the reset value of ``SPARE0`` every output is exactly that of a
+design without the floor. ``F`` is frozen with the snapshot, so a new floor acts from
 the next search that starts after its write reaches the core.
 
-The top is unchanged. A cleared result reports ``match`` 0, so the channel
+The top takes no part in it. A cleared result reports ``match`` 0, so the channel
 monitor, which updates the threshold average only from results with
 ``match``, ``mirror`` and ``live`` all 1, leaves the average alone as for
 any other failing result. The result also raises ``alarm_score``, and the
@@ -671,18 +668,9 @@ match with it. Each compare is built from nibble compares, because the
 floor register stands in search control across the partition and a plain
 16-bit compare maps to a ripple too slow for the cycle.
 
-The ECO adds ``region_flat``, the 16 bits of ``floor_held`` and about a
-hundred gates near the score unit. The new registers are not in a scan
-chain, so the chains of the frozen design stay as they are and their state
-is not shifted. Every other register keeps
-its name. No port of ``lcc_channel`` changes, and ``lcc_top`` is not
-touched.
-
-The RTL in ``rtl/`` stays as frozen, so that make still rebuilds the pre-ECO
-database. The change is a patch in ``eco/`` against it, and ``make
-eco-src`` builds a copy of the committed repository with the patch applied
-exactly, without fuzz or offset. The layout ECO works on the routed pre-ECO
-partition database and matches its registers by name.
+The floor takes ``region_flat``, the 16 bits of ``floor_held`` and about a
+hundred gates near the score unit, and its registers are in the scan chains
+like every other register.
 
 11. Verification
 ================
@@ -698,8 +686,9 @@ bench, tested where it stands (``instance`` ``dut.u_channel0``), because its
 reports, thresholds and swap results only have meaning together with the
 channel monitor and the swap detector. All six copies are exercised at once.
 
-The bench has eleven runs, listed in the following table. The runs that
-play generated cases name them.
+The bench has thirteen runs, listed in the following table. The runs that
+play generated cases name them. Sign-off allows twelve, so its list joins
+``monitor`` and ``reset_search`` into one run.
 
 ==================== ===============================================================
 Run                  Content
@@ -709,11 +698,15 @@ Run                  Content
 ``scores``           Cases ``r1_scores``, ``r7_black``, ``single_delay``,
                      ``rgb_display`` and ``faint_scores``
 ``delays``           Cases ``r2_static_flip`` and ``r3_overlap``
-``swap``             Cases ``r4_swap_pan`` and ``busy_cameras`` (camera
-                     frames arriving during searches, uneven frame heights)
+``swap``             Cases ``r4_swap_pan``, ``busy_cameras`` (camera frames
+                     arriving during searches, uneven frame heights) and
+                     ``swap_resend`` (results that end a few cycles after
+                     their signature bursts, with the same and with changed
+                     signatures)
 ``framing``          Cases ``r9_framing`` and ``uniform_lines``, with three
                      channels stopping to show the stale override
-``monitor``          Case ``wrong_view``
+``monitor``          Cases ``wrong_view`` and ``swap_cam_end`` (a camera frame
+                     ending at each offset across the signature burst)
 ``reset_search``     Case ``r8_reset``
 ``ring``             Reset values, access at each hop, read-only and unmapped
                      addresses, hop counts, cut frames, a write during a search
@@ -723,14 +716,17 @@ Run                  Content
 ``reset_sweep``      Each reset, and both, asserted in each core cycle of a
                      configuration transfer, and a ring reset held across a
                      display completion with ``CTRL.enable`` at 0
-``reset_random``     Resets at the minimum length from a random start state
+``reset_random``     Resets at the minimum length from a random start state,
+                     with ``SPARE0`` written to 0 before the clean search
+                     because a core reset keeps the random floor of its traffic
+``floor``            Cases ``floor_flat`` and ``floor_equal``
+``floor_write``      Case ``floor_write``
 ==================== ===============================================================
 
-The ECO's bench is this bench with the testbench patch of the ECO, run by
-``make eco-bench`` on the patched copy of the repository. It adds the two
-runs in the following table, whose cases set a floor of 40 unless a value is
-given. A floor of 40 is about 32 of summed per-sample variance, between a
-capped lens (about 8) and a fogged view (about 73).
+The variance floor cases set a floor of 40 unless a value is given. A floor
+of 40 is about 32 of summed per-sample variance, between a capped lens
+(about 8) and a fogged view (about 73). Their content is given in the
+following table.
 
 =============== ================ ==============================================
 Run             Case             Content
@@ -760,14 +756,8 @@ Run             Case             Content
                                  ``SNAP_SPARE0`` is read after every search.
 =============== ================ ==============================================
 
-The patch also writes ``SPARE0`` to 0 before the clean search of
-``reset_random``, because a core reset keeps the random floor of its
-traffic. The floors of ``reset_domains`` (0x1111 and 0x2222) stay below
-``varx[35:20]`` of its noise images (about 11,200), so its matches stand
-unchanged. Without that write, the patched RTL clears the clean search on
-four channels of the first round. On the frozen RTL the eleven runs pass and
-both new runs fail where a floor clears a match. With the RTL patch of the
-ECO all thirteen runs pass (``make eco-bench``, 58 s of simulation).
+The floors of ``reset_domains`` (0x1111 and 0x2222) stay below
+``varx[35:20]`` of its noise images (about 11,200), so its matches stand.
 
 11.2 Throughput figures
 -----------------------
