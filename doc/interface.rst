@@ -229,12 +229,13 @@ restarts stay written, and the restarted frame writes from row 0 again.
 
 A short line that ends a bin row leaves the bins it did not reach to be
 completed after its ``tlast``, two a cycle. With ``b`` the first column bin
-that the line did not reach, this takes ``ceil((64 - b) / 2)`` cycles after
+that holds no pixel of the line, this takes ``ceil((64 - b) / 2)`` cycles after
 the ``tlast`` beat is taken, and none when ``b = 64``. Every beat taken in that
 window must belong to a line that starts a bin row and does not end it, in
 this frame or in a new one that its ``tuser`` starts. Any other beat abandons
 the frame: that beat and the rest of the frame are discarded until the next
 ``tuser``, ``extra_line`` counts their lines, and the frame never completes.
+The next ``tuser`` starts a new frame and does not count ``early_sof``.
 When the short line is the last line of its frame, the frame completes, and
 beats before the next ``tuser`` are discarded as extra lines in the usual way.
 From 64 lines up, a single short line among full lines is always kept. Below
@@ -276,13 +277,24 @@ and is searched next. A further one that completes while a thumbnail already
 waits is dropped, and ``disp_drop`` counts. Display frames are stamped at
 their start of frame like camera frames.
 
-A display frame is dropped when, at its first row write, a search runs and a
-thumbnail already waits; ``disp_drop`` counts when that frame completes.
+A search runs, and ``STATUS`` busy is 1, from its start until its verdict
+register loads. A display frame is dropped when, at its first row write, a
+search runs and a thumbnail already waits; ``disp_drop`` counts when that
+frame completes.
 ``cam_drop`` counts at the first row write, and a restarted frame is decided
 and counted again. While ``CTRL.enable`` is 0 a completed display thumbnail
 neither starts a search nor waits, and a waiting thumbnail is discarded if
 ``enable`` is 0 when the running search ends. After a core reset the newest
 slot is 0 and no slot is valid, so the first camera frame is bound to slot 1.
+
+Each of these events follows the top ports at a fixed distance. The
+thumbnail word that a beat completes is written ``p + 8`` core cycles after
+the beat is taken for a camera stream, and ``p + 10`` for a readback stream,
+with ``p`` the depth of the stream's pipe at the top (1 to 3, section 3.9).
+A frame is therefore bound at its first word and completes ``p + 8``
+(``p + 10``) cycles after its last beat. A search on a new thumbnail starts
+on the edge that writes the thumbnail's last word, and a search on a waiting
+thumbnail on the edge after the verdict register loads.
 
 At its start a search freezes the slot map (newest slot and valid bits), the
 slot timestamps, and a snapshot of ``CTRL``, ``EXTENT``, ``MARGIN``,
@@ -410,12 +422,13 @@ result burst of channel ``i`` the monitor sets
 
 ``swap = not match and (D(i,j) + SWAP_MARGIN < D(i,i) for some j != i)``,
 
-from signatures received at least 64 cycles before the burst's last beat.
-The detector takes both signatures of a burst into its table together with
-the burst's last beat, and the distances of display ``i`` that one decision
-compares are all taken with the same display signature. A pair ``(i, j)`` is
-compared only once both channels have sent a complete signature burst since
-core reset, so a channel flags no swap before its own first signature burst.
+from signatures received at least 64 cycles before the burst's last beat, and
+may use one received later. The detector takes both signatures of a burst
+into its table together with the burst's last beat, and the distances of
+display ``i`` that one decision compares are all taken with the same display
+signature. A pair ``(i, j)`` is compared only once both channels have sent a
+complete signature burst since core reset, so a channel flags no swap before
+its own first signature burst.
 
 A result whose match the variance floor cleared (section 3.6) reports
 ``match`` 0. It therefore leaves ``acc`` alone like any other failing result,
@@ -429,11 +442,17 @@ to ``latency > 4096 * LAT_BOUND``. With ``delay_det`` clear the flag keeps its
 value. Each channel has two stream timers, one for the camera and one for the
 readback stream, counting in units of 65,536 core cycles and restarted by each
 start of frame that the top's stream pipe accepts. A timer that reaches
-``STALE_LIMIT`` stops there and marks the channel stale. The timers count
-core cycles exactly, with no shared prescaler, so a channel goes stale
-``65536 * STALE_LIMIT`` cycles after its last start of frame (plus the pipe
-and output latency). ``STALE_LIMIT`` = 0 makes every channel stale at once, and
-a stream that never starts goes stale after the limit. Stale does not force
+``STALE_LIMIT`` stops there and marks the channel stale. A raised limit lets
+a stopped timer count on from where it stopped. The timers count core cycles
+exactly, with no shared prescaler, so a channel goes stale
+``65536 * STALE_LIMIT`` cycles after its last start of frame. At the top
+ports a channel's outputs show stale ``65536 * STALE_LIMIT + 7 + p`` core
+cycles after the last ``tuser`` beat of the stopped stream, and a new
+``tuser`` clears it ``6 + p`` cycles after it is taken, with ``p`` the depth
+of that stream's pipe (1 to 3). A ``tuser`` at most
+``65536 * STALE_LIMIT + 1`` cycles after the one before therefore keeps the
+channel from going stale. ``STALE_LIMIT`` = 0 makes every channel stale at
+once, and a stream that never starts goes stale after the limit. Stale does not force
 ``verdict_mirror``. While a channel is
 stale, ``verdict_match`` and ``verdict_live`` are forced to 0 and
 ``alarm_latency`` to 1, whatever the searches report. The timers clear on core
@@ -516,7 +535,8 @@ node passes every byte on with one cycle of latency. A frame is four bytes on
 four consecutive cycles with ``valid`` high, in this order: hop count,
 command, data low byte, data high byte. The command holds the write bit in
 ``[7]`` and the register address in ``[6:0]``. A cycle with ``valid`` low ends
-a frame, and the bytes of a frame cut short pass on without effect.
+a frame. The bytes of a frame cut short pass on as those of a whole frame,
+and a write cut short stores nothing.
 
 A node acts on a frame whose hop count is 0 and passes it on with hop count
 0xFF. A write stores the data when the fourth byte arrives. A read replaces
@@ -612,9 +632,8 @@ table read back as written and have no effect, and unused bits of read-only
 registers read 0. Status reaches the ring side within 100 core cycles of a
 change. ``STATUS`` bits ``[4:2]`` come from the verdict register and bits ``[7:5]``
 from the last result. The ``DROPS`` counters saturate at 255. The reset values of the reciprocals and shifts suit 1920 x 1080 (30 columns
-and 33 or 34 lines a bin, k = 25). Status registers read 0 until the first status transfer after a
-core reset. An extent narrowed below the reset value shortens the search in
-proportion.
+and 33 or 34 lines a bin, k = 25). An extent narrowed below the reset value
+shortens the search by 2304/LANES cycles for each hypothesis left out.
 
 5.4 Top registers
 -----------------

@@ -37,7 +37,7 @@ one layout and one set of timing views. A figure given for the partition must
 therefore hold in all six placements.
 
 The lane count ``LANES`` is the sizing parameter. It is a parameter of
-``lcc_channel`` whose default (24) stands in one include file that the
+``lcc_channel`` whose default (12) stands in one include file that the
 testbench also reads (``LCC_LANES``), and it is never overridden at an
 instance. A cycle takes ``LANES/2`` whole pixels of a 48-pixel region row, so
 ``LANES`` must divide 96. The legal values are 12, 16, 24 and 32.
