@@ -78,6 +78,12 @@ eco-r-10  ECO 8b82db1    routed      +8.0    0       +9.5    0         0        
 eco-r-11  ECO 9422cdb    routed      n/a     n/a     n/a     0         0         n/a        n/a    ``eco_partition.rst``
 eco-r-12  ECO, uncommit. routed      +8.0    0       +7.2    0         0         n/a        n/a    ``eco_partition.rst``
 eco-r-13  ECO 662ba2c    routed      +8.0    0       +8.7    0         0         n/a        n/a    ``eco_partition.rst``
+part-r-11 RTL 8f1edec    routed      +5.3    0       +9.5    0         0         n/a        n/a    ``swap_repair.rst``
+top-r-16  RTL 8f1edec    routed      -7.4    n/a     +6.8    0         0         n/a        n/a    ``swap_repair.rst``
+part-r-12 RTL 8f1edec    routed      +5.7    0       +9.6    0         0         n/a        n/a    ``swap_repair.rst``
+top-r-17  RTL 8f1edec    route       n/a     n/a     n/a     0         2         n/a        n/a    ``swap_repair.rst``
+part-r-13 RTL 8f1edec    routed      +9.6    0       +9.2    0         0         12,025     n/a    ``swap_repair.rst``
+top-r-18  RTL 8f1edec    routed      +7.7    0       +2.8    0         0         5,338      n/a    ``swap_repair.rst``
 ========= ============== =========== ======= ======= ======= ========= ========= ========== ====== ===========================
 
 The placeholder netlist had the partition's ports, its twenty macros and
@@ -132,3 +138,8 @@ hold margin at the top (``top_routed.rst`` section 10); their slack is read
 one corner a session. Run top-r-11 is the top that make signoff run ms-3
 rebuilt and signed off (``signoff_runs.rst`` section 6).
 
+Runs part-r-11 to top-r-18 lay out the repaired RTL, with the variance
+floor in the RTL, from its sources (``swap_repair.rst``). Their slack is
+read one corner a session where read, and otherwise in the flow's final
+stage. Runs part-r-13 and top-r-18 are the builds of record, which make
+signoff run ms-5 rebuilt and signed off.
