@@ -45,7 +45,7 @@ if {$sdc_mode ne "shift"} {
 
     # The scan outputs of u_channel5 are the top's scan_out ports, whose
     # 200 ps budget also pays for about 115 ps of repeated wire and for the
-    # partition's registers being clocked about 95 ps after the top's.
+    # skew between the partition's registers and the top's.
     set_output_delay {*}$core_budget -max 380 $core_scan_out
     set_output_delay {*}$core_budget -min 0   $core_scan_out
 }

@@ -518,8 +518,9 @@ sign-off beyond those of section 2.3. No timing view of the partition was
 written from sign-off's extraction, so the effect of the extraction on the
 figures of section 4 is not known. Flat timing reports the worst end of
 each path group, not the boundary paths alone. The lock check of ms-5 had
-no lock to compare with and was not applicable, so the limits of its
-configurations were not compared with the locked ones. Every figure that
+no lock to compare with and was not applicable. The limits files of its
+clone were compared with the locked ones byte for byte and are equal, and
+``signoff lock`` passes in the project checkout. Every figure that
 includes an SRAM path is an estimate, because the SRAM has a typical-only
 view with a 10% derate, and every power and drop figure is an estimate,
 because the SRAM power comes from its view alone.

@@ -339,21 +339,21 @@ from the top's outline (section 6.2). Utilization is counted over the core
 area with macros included, as the floorplan command computes it:
 
 - 20 macros of 16.72 x 42 µm, 702 µm² each, give 14,045 µm²,
-- synthesis at 12 lanes gives 9,550 µm² of cells,
-- at 62% the core is (14,045 + 9,550) / 0.62 = 38,056 µm².
+- synthesis at 12 lanes gives 9,512.5 µm² of cells,
+- at 62% the core is (14,045 + 9,512.5) / 0.62 = 37,996 µm².
 
 The top holds three columns of partitions of width W and two rows of height
 H around a spine of height s, with a channel of width c between columns and
 an edge strip of width e at each side. It is 1.3:1 when
 3W + 2c + 2e = 1.3 (2H + s). With e = c = 11.664 µm, s = 51.84 µm and
-H = 38,056 / W + 0.54 µm (the core stands one row in from the north and
-south edges), W is 185.4 µm. The partition's width must be a multiple of
+H = 37,996 / W + 0.54 µm (the core stands one row in from the north and
+south edges), W is 185.2 µm. The partition's width must be a multiple of
 0.432 µm, the grid of the partition origins at the top, so that the pins of
 every column meet the top's M3 tracks. The floorplan script starts a few
-grid steps below 185.4 µm and widens the partition step by step until the
+grid steps below 185.2 µm and widens the partition step by step until the
 top's edge strips, snapped as the top snaps them, are no wider than a
-channel. The outline is 185.76 x 205.47 µm, 38,168 µm² of die against the
-goal of 38,600 µm², and the top's strips are 10.8 µm. The aspect
+channel. The outline is 185.328 x 205.740 µm, 38,129 µm² of die against the
+goal of 38,600 µm², and the top's strips are 11.664 µm. The aspect
 ratio, the channel and the spine are settings shared by both levels, so a
 change to any of them or to the cell area moves both outlines together.
 
@@ -414,10 +414,10 @@ Instance       Row          Column       Orientation
 The ring and scan order (channel 0 to 5) then runs from one neighbour to the
 next. The die size follows from the partitions (section 6.1):
 
-- height 2 x 205.47 + 51.84 µm of spine = 462.78 µm,
-- width 3 x 185.76 + 2 x 11.664 µm of channel + 2 x 10.8 µm of edge strip
-  = 602.21 µm,
-- aspect ratio 602.21 / 462.78 = 1.301, and 278,690 µm² of die against the
+- height 2 x 205.740 + 51.84 µm of spine = 463.32 µm,
+- width 3 x 185.328 + 2 x 11.664 µm of channel + 2 x 11.664 µm of edge
+  strip = 602.64 µm,
+- aspect ratio 602.64 / 463.32 = 1.301, and 279,215 µm² of die against the
   goal of 284,000 µm².
 
 The spine height is set by the keep-out (45 µm) with a margin above and

@@ -82,8 +82,9 @@ Inside the partition the path started at ``u_disp_builder.beat_rgb[43]``
 (an ``SDFHx1``) and ran 345 ps through two ``INVx1`` and a ``BUFx2`` to
 the pin, because the partition's 140 ps budget left it 188.6 ps of slack.
 The top's budget must also pay for the 114 ps of repeaters from
-``u_channel5`` to the port and for the partition's mean arrival lying about
-45 ps after the top's. The partition now gives its scan outputs 380 ps,
+``u_channel5`` to the port and for the skew between the partition's
+registers and the top's (in top-r-16 the partition's mean arrival lay about
+45 ps after the top's). The partition now gives its scan outputs 380 ps,
 which leaves 308 ps after its mean arrival, and top-r-18 met every port.
 
 2.2 Pin edge band (top-r-17)

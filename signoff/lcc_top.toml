@@ -49,8 +49,8 @@ vars = { SDC_MODE = "shift" }
 # the last flop of each chain in u_channel5. Both run 190 to 290 um through
 # the lower west channel. A budget of 200 ps leaves 488 ps after the top's
 # mean clock arrival. The partition's own 380 ps budget at its scan outputs
-# leaves it 308 ps after its mean arrival, which lies about 45 ps after the
-# top's, and the repeated run to the port takes about 115 ps.
+# leaves it 308 ps after its mean arrival, so that the repeated run to the
+# port (about 115 ps) and the skew between the two levels' registers fit.
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
 modes     = ["func"]
