@@ -45,7 +45,9 @@ Its final DEFs, netlists, GDS, views and constraints are byte-identical to
 those of part-r-13 and top-r-18, and its extractions differ from theirs in
 the date line alone. Figures read from the layouts and views name
 part-r-13 or top-r-18, and figures from sign-off and the project's own
-checks name ms-5.
+checks name ms-5. Run ms-6, the same target at commit 71eca4f from a clone
+beside the project checkout, repeated it with the lock check applied, the
+same layouts and equal figures.
 
 2. Port budgets
 ===============
@@ -518,9 +520,7 @@ sign-off beyond those of section 2.3. No timing view of the partition was
 written from sign-off's extraction, so the effect of the extraction on the
 figures of section 4 is not known. Flat timing reports the worst end of
 each path group, not the boundary paths alone. The lock check of ms-5 had
-no lock to compare with and was not applicable. The limits files of its
-clone were compared with the locked ones byte for byte and are equal, and
-``signoff lock`` passes in the project checkout. Every figure that
+no lock to compare with and was not applicable, and that of ms-6 passed. Every figure that
 includes an SRAM path is an estimate, because the SRAM has a typical-only
 view with a 10% derate, and every power and drop figure is an estimate,
 because the SRAM power comes from its view alone.
